@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was checked against the requirements by readers who had no part in
+it and got only the requirements and the plan. They worked concrete cases
+through it and kept only faults they could show with a failing case. A second
+reading of the plan added cases 5.1 to 5.5, and our own work on the
+specification and RTL added the rows marked P. Each row names the test or run
+that covers it. Test names are the testbench runs (``+test=NAME``) and the
+models of ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two completions of one flow on consecutive cycles while the entry's
+       ring is at level 3 with no completion in flight. The first moves, the
+       second reads the table before the first's write-back and stays, so the
+       flow is split. A register write between read and write-back is lost.
+     - high
+     - Select bits and in-flight counts are flops, read, decided and written
+       in one cycle. The table macro holds only ring pairs and only software
+       writes it.
+     - ``move``; lane decision model
+   * - R2
+     - A size-8 ring with consumer 0 and producer 7 gets two completions back
+       to back. The second is forwarded 8, incremented to 9 and only then
+       found full, so slot 0 of the next lap is never written.
+     - high
+     - Consumer index and configuration are read one edge earlier and the
+       limit is registered. The loop increments only when it admits, and a
+       drop forwards the index unchanged.
+     - ``full``; slice pipeline model
+   * - R3
+     - With ``rw1_ready`` low, completions of an entry wait in bank 1's output
+       queue but have already retired, so the entry moves to a ring in bank 2
+       and overtakes them.
+     - high
+     - A written completion retires when the host takes it. A drop passes
+       through the output queue as a no-write entry and retires at the head.
+     - ``backpressure``; lane decision model
+   * - R4
+     - With one doorbell per eight completions, recomputes took slots from
+       records and the sustained rate was 3.47 per cycle. At one doorbell per
+       cycle the ceiling was 3.0.
+     - high
+     - Recomputes use idle slots plus one forced slot in 32. Pending rings are
+       a merged vector per bank, level-3 rings first.
+     - ``workload`` (``completions_per_cycle``), ``doorbell_storm``
+   * - R5
+     - With 768 rings and the bank taken from ring bits [9:8], bank 3 gets no
+       ring and the peak rate is 3 per cycle.
+     - medium
+     - The bank is ring bits [1:0], and the ring count is a multiple of 4.
+     - ``workload`` (completions per bank)
+   * - R6
+     - The ring reset alone, after an odd number of accesses, clears the ring
+       half's request toggle while the core half still holds 1, so the core
+       replays the last write. The core reset alone mid-access clears the core
+       half, which then performs a write already answered with an error.
+     - high
+     - Both halves of every bridge are reset by the ring reset only. While the
+       core is in reset the core half answers at once with an error.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R7
+     - ``mbist_mode`` rises with records queued. The buffer returns March data
+       and a bank writes to an all-ones host address, and afterwards lists,
+       counts and mirrors no longer match the zeroed macros.
+     - high
+     - ``mbist_mode`` changes only while ``rst_n`` is low, and holds the
+       functional logic in reset, so the ports stay closed. Software
+       reprograms after the test.
+     - ``mbist`` (traffic offered during the test; assertion on
+       ``mbist_mode``)
+   * - R8
+     - Table read, ring pick, fan-out to 1,024 mirror entries, the 1024:1
+       select and the decision come to 1,010 to 1,210 ps against 970 ps.
+     - high
+     - The ring pair is registered after the table read, and both mirror
+       lookups take the next stage.
+     - Placed timing of ``cqd_lane`` at the slow corner
+   * - R9
+     - The latency count left out the clock edge of each macro read, so the
+       real count was 15, and 16 after R8.
+     - medium
+     - Recounted at 14 edges, with same-cycle grants, macro addresses driven
+       from the slice input register, bypassed empty queues and the host
+       address formed into the output queue.
+     - ``latency`` (``idle_latency_cycles``)
+   * - R10
+     - About 18,000 cells and 587 um2 of macros in a 144 by 42 um lane come
+       to 57% with halos, against the 54% start.
+     - medium
+     - Lanes of about 152 by 42 um, die about 298 by 208 um. Sizes are set
+       again from the first synthesis.
+     - First placement of ``cqd_lane``, utilization from the floorplan check
+   * - R11
+     - A test mux on the D side of the loop register sits inside the
+       forwarding loop. A separate write register makes the write one cycle
+       later, and then X, Y, Z, X gives both X completions the same slot.
+     - high
+     - One test mux between the loop register and the producer macro's write
+       pins. Forwarding stays two deep.
+     - Slice pipeline model (X, Y, Z, X); placed timing of the loop in
+       ``func`` and ``mbist``
+   * - 5.1
+     - After a core reset the SRAMs keep stale or random state. A completion
+       that arrives before software has programmed its ring goes to a random
+       address, and a record that had claimed a slot leaves a hole.
+     - high
+     - Each lane has an enable flop cleared by the core reset, and accepts
+       nothing until software sets it. The specification requires software to
+       reprogram tables, configuration and both indices after every core
+       reset.
+     - ``reset_core``
+   * - 5.2
+     - Rewriting an indirection entry while its completions wait in a
+       back-pressured bank sends the next completion to another bank ahead of
+       them. A key change does the same.
+     - high
+     - A table write holds the lane's input, waits for an empty pipeline and
+       a count of 0 on that entry, then writes and clears the select bit. A
+       key write waits for every count.
+     - ``move``
+   * - 5.3
+     - A doorbell writes the consumer word at the edge at which a record reads
+       it, and a mixed word raises the limit.
+     - high
+     - Doorbells are registered once. An operation that would read the word
+       being written at that edge waits one cycle.
+     - ``registers``; slice pipeline model
+   * - 5.4
+     - A bank saturated by drops to a full ring never gives the single-port
+       configuration macro to a register write, so the register ring hangs.
+     - high
+     - Register accesses share the forced slot with recomputes, alternately,
+       so an access waits at most 64 cycles.
+     - ``full``
+   * - 5.5
+     - A ring reinitialized after it was last broadcast at level 3 stays at
+       level 3 in every lane, because only doorbells set its pending bit.
+     - medium
+     - Every register write of a ring's configuration, producer or consumer
+       index sets its pending bit.
+     - ``registers``
+   * - P1
+     - The plan puts each collar's test mux on the D side of the register that
+       drives the macro. The table macro's address comes from the hash of the
+       port register, so no such register exists for it.
+     - low
+     - Every collar sits in its macro's wrapper with one 2:1 mux on the pin
+       side. The producer write port keeps its mux after the loop register,
+       as planned.
+     - Placed timing of both partitions in ``func`` and ``mbist``
+   * - P2
+     - The consumer macro's write port serves both doorbells and register
+       writes, and doorbells have no backpressure.
+     - low
+     - A register write of a consumer index takes the first cycle without a
+       doorbell for that bank. The specification states the wait.
+     - ``registers``
