@@ -2,7 +2,7 @@
 package cqd_pkg;
 
   // rings and banks
-  localparam int RINGS = 1024;
+  localparam int RINGS = 768;
   localparam int BANKS = 4;
   localparam int LANES = 4;
   localparam int RING_W = 10;
@@ -37,7 +37,7 @@ package cqd_pkg;
   localparam int BANK_MACROS = 12;
 
   // scan chains per level, set from the first synthesis
-  localparam int LANE_SCAN_CHAINS = 12;
+  localparam int LANE_SCAN_CHAINS = 14;
   localparam int BANK_SCAN_CHAINS = 48;
   localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;

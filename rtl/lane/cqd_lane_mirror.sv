@@ -68,7 +68,9 @@ module cqd_lane_mirror
   end
 
   // lookups
-  assign primary_top = top[primary_ring];
-  assign alternate_top = top[alternate_ring];
+  // Register writes refuse ring numbers beyond RINGS, so only a table left
+  // unprogrammed can name one; it reads as not full.
+  assign primary_top = (32'(primary_ring) < RINGS) && top[primary_ring];
+  assign alternate_top = (32'(alternate_ring) < RINGS) && top[alternate_ring];
 
 endmodule

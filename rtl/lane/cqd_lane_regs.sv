@@ -70,6 +70,7 @@ module cqd_lane_regs
   logic [31:0]           entry_word;
   logic [RING_W-1:0]     table_primary;
   logic [RING_W-1:0]     table_alternate;
+  logic                  rings_valid;
 
   // address decode
   always_comb begin
@@ -104,6 +105,8 @@ module cqd_lane_regs
   end
 
   // entry word layout
+  assign rings_valid = (32'(data[RING_W-1:0]) < RINGS) && (32'(data[16 +: RING_W]) < RINGS);
+
   assign table_primary = access_entry[0] ? table_rd_data[32 +: RING_W] : table_rd_data[0 +: RING_W];
   assign table_alternate = access_entry[0] ? table_rd_data[48 +: RING_W] : table_rd_data[16 +: RING_W];
   assign entry_word = {entry_select, 5'd0, table_alternate, 6'd0, table_primary};
@@ -159,8 +162,12 @@ module cqd_lane_regs
             end
 
             KIND_ENTRY: begin
-              state <= WAIT_DRAIN;
-              acc_done <= 1'b0;
+              if (write && !rings_valid) begin
+                acc_error <= 1'b1;
+              end else begin
+                state <= WAIT_DRAIN;
+                acc_done <= 1'b0;
+              end
             end
 
             KIND_STATE: begin
