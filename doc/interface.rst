@@ -3,9 +3,10 @@ Firebug-CQD interface
 
 This is what is seen at the ports and registers of Firebug-CQD, the completion
 queue distributor. It is written so that the block can be verified from it
-alone. The pipeline, floorplan and clocking behind it are in the plan
-(``plan.rst``). All numbers hold for ``RINGS`` = 1,024, the value in
-``cqd_pkg``.
+alone. The pipeline, floorplan and clocking behind it are in the
+specification document, Firebug-CQD plan. The ring count ``RINGS`` is 768, the
+value in ``cqd_pkg`` set from the first synthesis, so rings are numbered 0 to
+767 and each bank holds 192 of them.
 
 Operation
 ---------
@@ -334,14 +335,18 @@ holds ``cplN_ready`` low, then waits until the lane's pipeline holds no
 completion and ``cnt`` of entry ``e`` is 0, writes the entry, sets its ``sel``
 to 0 and releases ``cplN_ready``. A write to ``LANE_KEY`` waits in the same way
 until every ``cnt`` is 0. A read of ``ENTRY`` holds ``cplN_ready`` low for the
-few cycles it needs the table's read port. The wait is unbounded while the host
+few cycles it needs the table's read port, and so does a read of
+``ENTRY_STATE`` (about seven cycles each, since both wait for the lane's
+pipeline to empty). A write of ``ENTRY`` that names a ring number of
+``RINGS`` or more gets an error and changes nothing. The wait is unbounded while the host
 holds back the writes that the counts wait for. With ``LANE_CTRL.enable`` = 0
 and the lane drained, these writes take a few cycles.
 
 Bank registers (node 5)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Ring ``r`` (0 to 1,023) is in bank ``r[1:0]``.
+Ring ``r`` (0 to ``RINGS`` - 1) is in bank ``r[1:0]``. An access to a ring
+register with ``r >= RINGS`` gets an error.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +473,8 @@ minimum length to take effect. Each may be applied alone at any time.
      - holds all functional logic in reset, as ``rst_n`` does
      - memory test controller, collars, register ring, root registers
 
-While ``rst_n`` is low ``cplN_ready`` and ``rwN_valid`` are low, doorbells are
-ignored and register accesses to nodes 0 to 5 get an error response. After
+Within five ``clk`` cycles of ``rst_n`` falling, and until it has risen,
+``cplN_ready`` and ``rwN_valid`` are low, doorbells are ignored and register accesses to nodes 0 to 5 get an error response. After
 ``rst_n`` rises, traffic is accepted only once software has set
 ``LANE_CTRL.enable``. Before that it must reprogram every ring in use
 (configuration, producer and consumer index) and the lane's key and table
@@ -480,7 +485,8 @@ the first ``reg_clk`` cycle after ``reg_rst_n`` rises is served normally. A
 completion offered in the first cycle after ``rst_n`` rises is not accepted
 (ready is low until enabled).
 
-``mbist_mode`` may change only while ``rst_n`` is low.
+``mbist_mode`` may change only while ``rst_n`` is low, and must be stable for
+at least two ``clk`` cycles before ``rst_n`` rises.
 
 Memory test
 -----------
