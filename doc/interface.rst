@@ -4,7 +4,7 @@ Firebug-CQD interface
 This is what is seen at the ports and registers of Firebug-CQD, the completion
 queue distributor. It is written so that the block can be verified from it
 alone. The pipeline, floorplan and clocking behind it are in the
-specification document, Firebug-CQD plan. The ring count ``RINGS`` is 768, the
+Firebug-CQD specification. The ring count ``RINGS`` is 768, the
 value in ``cqd_pkg`` set from the first synthesis, so rings are numbered 0 to
 767 and each bank holds 192 of them.
 
