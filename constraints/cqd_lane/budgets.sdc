@@ -1,0 +1,33 @@
+# Lane port budgets in function and memory test, read by both modes
+
+# completions from the west pins
+input_budget $clk_edge 450 [get_ports {cpl_valid cpl_flow cpl_data}]
+output_budget $clk_edge 450 [get_ports cpl_ready]
+
+# enqueue and grant, through the allocator
+output_budget $clk_edge 780 [get_ports {alloc_enq_valid alloc_enq_bank}]
+input_budget $clk_edge 250 [get_ports {alloc_grant_valid alloc_grant_bank}]
+
+# records to the crossbar
+output_budget $clk_edge 550 [get_ports {rec_valid rec_ring rec_entry rec_data}]
+
+# occupancy and retires from the repeaters
+input_budget $clk_edge 350 [get_ports {occ_valid occ_index occ_level ret_valid ret_entry}]
+
+# memory test
+input_budget $clk_edge 400 [get_ports {mbist_valid mbist_write mbist_addr mbist_invert mbist_clear}]
+output_budget $clk_edge 600 [get_ports mbist_fail]
+
+# resets
+input_budget $clk_edge 300 [get_ports {rst_n mbist_rst_n reg_core_rst_n}]
+input_budget $reg_clk_edge 2500 [get_ports reg_rst_n]
+
+# register ring
+input_budget $reg_clk_edge 2500 [get_ports {rr_in_valid rr_in_write rr_in_error rr_in_addr rr_in_data}]
+output_budget $reg_clk_edge 2500 [get_ports {rr_out_valid rr_out_write rr_out_error rr_out_addr rr_out_data}]
+
+# test pins
+# The scan pins are timed in function too, at half the period, which holds
+# for any place that the chains take.
+input_budget $clk_edge 500 [get_ports {mbist_mode scan_en scan_in}]
+output_budget $clk_edge 500 [get_ports scan_out]

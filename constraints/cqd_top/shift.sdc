@@ -1,0 +1,17 @@
+# Block top in scan shift
+
+# Both clocks run at 100 MHz from the tester. The crossings carry nothing in
+# shift, and their bound of one shift period also covers the scan pins of
+# reg_clk chains, which are timed against clk.
+set clk_period 10000
+set reg_clk_period 10000
+set crossing_bound 10000
+set held_ports {scan_en 1}
+source [file join [file dirname [info script]] common.sdc]
+
+# every pin at 2.0 ns
+input_budget $clk_edge 2000 [get_ports {cpl*_valid cpl*_flow cpl*_data rw*_ready db_valid db_ring db_index}]
+input_budget $clk_edge 2000 [get_ports {mbist_mode scan_en scan_in}]
+output_budget $clk_edge 2000 [get_ports {cpl*_ready rw*_valid rw*_addr rw*_data scan_out}]
+input_budget $reg_clk_edge 2000 [get_ports {rr_in_valid rr_in_write rr_in_error rr_in_addr rr_in_data}]
+output_budget $reg_clk_edge 2000 [get_ports {rr_out_valid rr_out_write rr_out_error rr_out_addr rr_out_data}]
