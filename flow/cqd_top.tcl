@@ -1,0 +1,19 @@
+# Top level: four lane copies, the bank partition and the column between them
+
+set blocks {cqd_lane cqd_bank}
+
+# layers
+set top_layer M7
+
+# floorplan
+# Lanes stack on the west with channels between them and beside the
+# column, which holds the top's own cells.
+set channel 12.0
+set column_width 32.0
+set die_margin 2.0
+
+# macros
+set macro_halo 2.0
+
+# placement
+set place_density 0.60

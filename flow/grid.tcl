@@ -1,0 +1,55 @@
+source flow/setup.tcl
+
+load_stage pins
+
+# Taps
+# Rows are cut a halo's width around macros, which keeps cells off the
+# macro edges and leaves room to reach their pins.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {[llength $blocks] == 0} {
+  # Partition grid, pins on M6 for the top to strap
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # SRAM rails (M4) strapped by the M5 straps that cross them
+  define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+  add_pdn_connect -grid macros -layers {M4 M5}
+} else {
+  # Top grid: rails and M5 straps where the top has rows, mesh on M8 and M9
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M8}
+  add_pdn_connect -grid core -layers {M8 M9}
+
+  # Partitions are fed from M9 down to their M6 pins, which run parallel
+  # to M8. The core grid leaves M8 out over them, so each carries its own
+  # M8 straps. The bank spans the full height, so its straps meet the rest
+  # of the grid only through the bumps on M9.
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [list {*}$blocks] -halo 0
+  add_pdn_stripe -grid blocks -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
+  add_pdn_connect -grid blocks -layers {M6 M9}
+  add_pdn_connect -grid blocks -layers {M8 M9}
+}
+pdngen
+
+save_stage grid

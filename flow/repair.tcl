@@ -1,0 +1,15 @@
+source flow/setup.tcl
+
+load_stage stitch
+
+# Slew, load and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup
+estimate_parasitics -placement
+repair_timing -setup
+
+global_connect
+save_stage repair
