@@ -5,6 +5,7 @@ CONSTRAINTS ?= constraints
 LAYOUT_LEVELS ?= cqd_lane cqd_bank cqd_top
 LAYOUT_BLOCKS := cqd_lane cqd_bank
 LAYOUT_MODES := func mbist shift
+LAYOUT_CORNERS := slow typical fast
 LAYOUT_STEPS := floorplan:macros macros:pins pins:grid grid:scan scan:global_place \
   global_place:stitch stitch:repair repair:place
 
@@ -24,11 +25,13 @@ define input_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Arguments: level, script, command, and a name for the log where one
+# script runs more than once.
 define run_stage
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
-	@echo "layout $(1) $(2)"
-	@$(call layout_env,$(1)) $(3) flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -30 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1; }
+	@echo "layout $(1) $(or $(4),$(2))"
+	@$(call layout_env,$(1)) $(3) flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(or $(4),$(2)).log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
 endef
 
 define level_rules
@@ -42,7 +45,7 @@ $(BUILD_DIR)/$(1)/reports/place_%.sum: $(BUILD_DIR)/$(1)/place.odb flow/report.t
 	$$(input_sum)
 
 $(BUILD_DIR)/$(1)/reports/place_%.rpt: $(BUILD_DIR)/$(1)/reports/place_%.sum
-	$$(call run_stage,$(1),report,MODE=$$* $(LAYPNR))
+	$$(call run_stage,$(1),report,MODE=$$* $(LAYPNR),report_$$*)
 
 $(BUILD_DIR)/$(1)/place_png.sum: $(BUILD_DIR)/$(1)/place.odb flow/image.tcl FORCE
 	$$(input_sum)
@@ -56,17 +59,17 @@ $(BUILD_DIR)/$(1)/abstract.sum: $(BUILD_DIR)/$(1)/place.odb flow/abstract.tcl $(
 $(BUILD_DIR)/$(1)/$(1).lef: $(BUILD_DIR)/$(1)/abstract.sum
 	$$(call run_stage,$(1),abstract,$(LAYPNR))
 
-# The timing view is written by OpenROAD from the DEF (see timing_model.tcl).
-$(BUILD_DIR)/$(1)/timing_model.sum: $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/$(1).lef flow/timing_model.tcl $(call level_inputs,$(1)) FORCE
+# Timing views are written by OpenROAD from the DEF (see timing_model.tcl).
+$(BUILD_DIR)/$(1)/timing_model_%.sum: $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/$(1).lef flow/timing_model.tcl $(call level_inputs,$(1)) FORCE
 	$$(input_sum)
 
-$(BUILD_DIR)/$(1)/$(1)_slow.lib: $(BUILD_DIR)/$(1)/timing_model.sum
-	$$(call run_stage,$(1),timing_model,$(OPENROAD))
+$(BUILD_DIR)/$(1)/$(1)_%.lib: $(BUILD_DIR)/$(1)/timing_model_%.sum
+	$$(call run_stage,$(1),timing_model,CORNER=$$* $(OPENROAD),timing_model_$$*)
 
 .PHONY: layout-$(1)
 layout-$(1): $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.png \
   $(foreach mode,$(LAYOUT_MODES),$(if $(wildcard $(CONSTRAINTS)/$(1)/$(mode).sdc),$(BUILD_DIR)/$(1)/reports/place_$(mode).rpt)) \
-  $(if $(filter $(1),$(LAYOUT_BLOCKS)),$(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_slow.lib)
+  $(if $(filter $(1),$(LAYOUT_BLOCKS)),$(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,$(LAYOUT_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib))
 endef
 
 define stage_rule
