@@ -1,8 +1,8 @@
 // Occupancy mirror of every ring, with the two lookups of the level stage.
-// Ring {index, n} is written only by bank n, so each ring's two flops sit
-// behind a clock gate of their own and take the bank's level without a hold
-// mux. Only level 3 matters to the decision, so the lookups select the
-// per-ring top flag rather than both level bits.
+// Ring {index, n} is written only by bank n, so the rings of one bank share a
+// clock gate that opens on that bank's updates, and each ring's two flops load
+// when the index matches. Only level 3 matters to the decision, so the lookups
+// select the per-ring top flag rather than both level bits.
 module cqd_lane_mirror
   import cqd_pkg::*;
 (
@@ -22,8 +22,7 @@ module cqd_lane_mirror
   logic [INDEX_W-1:0]           update_index [BANKS];
   logic [LEVEL_W-1:0]           update_level [BANKS];
   logic [LEVEL_W-1:0]           write_level [BANKS];
-  logic [RINGS-1:0]             ring_enable;
-  logic [RINGS-1:0]             ring_clk;
+  logic [BANKS-1:0]             bank_clk;
   logic [RINGS-1:0]             top;
 
   // input registers
@@ -40,8 +39,15 @@ module cqd_lane_mirror
       end
     end
 
-    // Reset opens every gate of the bank and writes zero through it.
+    // Reset opens the gate and writes zero into every ring of the bank.
     assign write_level[bank] = rst_n ? update_level[bank] : '0;
+
+    cqd_clock_gate u_gate (
+      .clk(clk),
+      .enable(update_valid[bank] || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(bank_clk[bank])
+    );
   end
 
   // mirror flops
@@ -51,17 +57,10 @@ module cqd_lane_mirror
 
     logic [LEVEL_W-1:0] level;
 
-    assign ring_enable[ring] = !rst_n || (update_valid[BANK] && update_index[BANK] == INDEX_W'(INDEX));
-
-    cqd_clock_gate u_gate (
-      .clk(clk),
-      .enable(ring_enable[ring]),
-      .scan_en(scan_en),
-      .gated_clk(ring_clk[ring])
-    );
-
-    always_ff @(posedge ring_clk[ring]) begin
-      level <= write_level[BANK];
+    always_ff @(posedge bank_clk[BANK]) begin
+      if (!rst_n || (update_index[BANK] == INDEX_W'(INDEX))) begin
+        level <= write_level[BANK];
+      end
     end
 
     assign top[ring] = &level;
