@@ -7,7 +7,7 @@ set top_layer M6
 
 # floorplan
 set utilization 0.54
-set core_height 42.0
+set core_height 49.0
 
 # macros
 set macro_halo 2.0
