@@ -8,37 +8,76 @@ JOBS ?= 4
 include tools/synth.mk
 include tools/layout.mk
 
-.PHONY: all ci ci-function ci-mutants ci-bank-flow ci-equivalence ci-early ci-floorplan model signoff clean
+.PHONY: all model signoff clean
 
 all: layout
 
-# CI: function, the bank partition through global placement, equivalence,
-# early sign-off of every level and the floorplan check
-ci: ci-function ci-bank-flow ci-equivalence ci-early ci-floorplan
+# CI
+# Each step is a target of its own, so that .ci/run can time and count
+# them. make ci runs them all and fails at the end if one failed.
+CI_STEPS := $(addprefix ci-function-,$(LEVELS)) ci-bank-flow ci-equivalence \
+  $(addprefix ci-early-,$(LEVELS)) ci-floorplan check-floorplan-fault
+CI_DIR := build/ci
 
-ci-function:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench --out build/ci/function_$$level \
-	    > build/ci/function_$$level.log 2>&1; status=$$?; tail -3 build/ci/function_$$level.log; \
-	  test $$status -eq 0 || exit 1; \
-	done
+.PHONY: ci ci-steps ci-mutants $(CI_STEPS)
+
+ci:
+	@failed=0; for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || failed=1; done; exit $$failed
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# Function: lock, design and testbench of each level
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench --out $(CI_DIR)/function_$* \
+	  > $(CI_DIR)/function_$*.log 2>&1; status=$$?; tail -3 $(CI_DIR)/function_$*.log; exit $$status
 
 ci-mutants:
-	signoff run signoff/cqd_top.toml -j $(JOBS) --only mutants --out build/ci/mutants
+	signoff run signoff/cqd_top.toml -j $(JOBS) --only mutants --out $(CI_DIR)/mutants
 
+# The bank partition through global placement, then its logs and a
+# session of its own on the placed database
 ci-bank-flow: build/cqd_bank/global_place.odb
-	tclsh scripts/check_flow_log.tcl build/cqd_bank/logs
+	@mkdir -p $(CI_DIR)
+	$(call layout_env,cqd_bank) $(LAYPNR) scripts/check_flow_log.tcl > $(CI_DIR)/flow_cqd_bank.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|cqd_bank:)' $(CI_DIR)/flow_cqd_bank.log || tail -20 $(CI_DIR)/flow_cqd_bank.log; exit $$status
 
 ci-equivalence: eqcheck-cqd_bank
 
-ci-early: build/cqd_lane/place.def build/cqd_bank/place.def build/synth/cqd_top/netlist.v
-	@for level in cqd_lane cqd_bank; do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --early build/$$level/place.def --out build/ci/early_$$level || exit 1; \
-	done
-	signoff run signoff/cqd_top.toml -j $(JOBS) --early build/synth/cqd_top/netlist.v --out build/ci/early_cqd_top
+# Early sign-off: the partitions on their placed DEF, the top on its netlist
+ci-early-cqd_lane ci-early-cqd_bank: ci-early-%: build/%/place.odb
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$*.toml -j $(JOBS) --early build/$*/place.def --out $(CI_DIR)/early_$* \
+	  > $(CI_DIR)/early_$*.log 2>&1; status=$$?; tail -3 $(CI_DIR)/early_$*.log; exit $$status
 
-ci-floorplan: build/cqd_lane/place.def build/cqd_bank/place.def
-	tclsh scripts/check_floorplan.tcl
+ci-early-cqd_top: build/synth/cqd_top/netlist.v
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/cqd_top.toml -j $(JOBS) --early build/synth/cqd_top/netlist.v --out $(CI_DIR)/early_cqd_top \
+	  > $(CI_DIR)/early_cqd_top.log 2>&1; status=$$?; tail -3 $(CI_DIR)/early_cqd_top.log; exit $$status
+
+# Floorplan and scan targets of the placed partitions, and of the top
+# where it has been placed
+FLOORPLAN_LEVELS = $(BLOCKS) $(if $(wildcard build/cqd_top/place.def),cqd_top)
+FLOORPLAN_CHECK = $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|cqd_|Error|\[ERROR)'
+
+ci-floorplan: $(foreach level,$(BLOCKS),build/$(level)/place.odb)
+	@failed=0; for level in $(FLOORPLAN_LEVELS); do \
+	  LEVEL=$$level $(FLOORPLAN_CHECK); test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	done; exit $$failed
+
+# The check must fail on each bad input of tests/cases/floorplan, with the
+# line that the input was made for. Arguments: the setting that points
+# the check at the input, and the start of the line.
+define floorplan_fault
+	@output=$$(env $(1) LEVEL=cqd_lane $(FLOORPLAN_CHECK); exit $${PIPESTATUS[0]}); status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -E '^$(2)' <<< "$$output"; then echo "fault found: $(1)"; \
+	else echo "fault missed: $(1), exit $$status"; echo "$$output"; exit 1; fi
+endef
+
+check-floorplan-fault: build/cqd_lane/place.odb
+	$(call floorplan_fault,SETTINGS=tests/cases/floorplan/cqd_lane_utilization.tcl,FAIL cqd_lane utilization setting: 0.80)
+	$(call floorplan_fault,SCAN_CHAINS=tests/cases/floorplan/cqd_lane_long_chain.txt,FAIL cqd_lane scan chain description: .*lists 600 flops. above 500)
 
 model:
 	$(MAKE) -C model model

@@ -89,7 +89,9 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_32x46",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "cqd_lane",
+    "cqd_bank"
   ],
   "platform": "asap7",
   "flow": {

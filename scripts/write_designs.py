@@ -75,7 +75,7 @@ top_design = design(
     "cqd_top", package + common + lane + bank + top,
     {"port": "rst_n", "active": "low", "sync": False},
     [{"port": "reg_rst_n", "active": "low", "sync": False}],
-    bench_top, ["constraints/cqd_top/func.sdc"], macros)
+    bench_top, ["constraints/cqd_top/func.sdc"], macros + ["cqd_lane", "cqd_bank"])
 
 partition_resets = [sync_reset("mbist_rst_n"), sync_reset("reg_rst_n"), sync_reset("reg_core_rst_n")]
 for name, own, instance, macro_names in (
