@@ -139,7 +139,9 @@ module cqd_ring_root
       rr_out_error <= node_error;
       rr_out_data <= node_data;
     end else begin
-      rr_out_error <= ring_in_error || ring_in_addr[RR_ADDR_W-1:RR_OFFSET_W] != '0;
+      // Qualified by valid, since the idle ring carries the root's unreset
+      // request address.
+      rr_out_error <= ring_in_valid && (ring_in_error || ring_in_addr[RR_ADDR_W-1:RR_OFFSET_W] != '0);
       rr_out_data <= ring_in_data;
     end
   end
