@@ -7,6 +7,7 @@ JOBS ?= 4
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/checks.mk
 
 .PHONY: all model signoff clean
 
@@ -16,7 +17,8 @@ all: layout
 # Each step is a target of its own, so that .ci/run can time and count
 # them. make ci runs them all and fails at the end if one failed.
 CI_STEPS := $(addprefix ci-function-,$(LEVELS)) ci-bank-flow ci-equivalence \
-  $(addprefix ci-early-,$(LEVELS)) ci-floorplan check-floorplan-fault
+  $(addprefix ci-early-,$(LEVELS)) ci-floorplan check-floorplan-fault \
+  check-reset-unknown check-reset-unknown-fault
 CI_DIR := build/ci
 
 .PHONY: ci ci-steps ci-mutants $(CI_STEPS)
