@@ -83,3 +83,33 @@ output_ns = [0.0, 6.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ack_toggle", "u_ring_node.req_toggle"]
+reason = "request and answer toggles of the register ring bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
+to = ["u_ring_bridge.acc_write", "u_ring_bridge.acc_addr", "u_ring_bridge.acc_wdata"]
+reason = "the request word is held until its toggle has passed the synchronizer into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.ack_error", "u_ring_bridge.ack_rdata"]
+to = ["u_ring_node.rr_out_error", "u_ring_node.rr_out_data"]
+reason = "the answer word is held until its toggle has passed the synchronizer into reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the reg_clk chain ends on scan_out, which carries nothing while scan_en is held low"
+
+[[crossing]]
+scheme = "static"
+from = ["mbist_mode", "scan_en"]
+reason = "mode pins, set while the core is in reset and held through the mode"

@@ -13,8 +13,12 @@ input_budget $reg_clk_edge 1600 [get_ports {rr_in_valid rr_in_write rr_in_error 
 output_budget $reg_clk_edge 1600 [get_ports {rr_out_valid rr_out_write rr_out_error rr_out_addr rr_out_data}]
 
 # test pins on the south edge
-input_budget $clk_edge 2000 [get_ports {mbist_mode scan_en scan_in}]
+input_budget $clk_edge 2000 [get_ports {mbist_mode scan_en}]
 output_budget $clk_edge 2000 [get_ports scan_out]
-# scan_en is held low here, so the scan inputs of the flops are never selected.
-set_false_path -from [get_ports scan_in]
+# scan_en is held low here, so no flop takes its scan input and scan_in is
+# bounded as an asynchronous input. A false path would also remove the bound
+# on its paths into the reg_clk chains of the partitions.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in]
+set_false_path -hold -from [get_ports scan_in]
+# scan_out carries nothing while scan_en is low.
 set_false_path -to [get_ports scan_out]

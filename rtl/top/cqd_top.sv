@@ -79,6 +79,7 @@ module cqd_top
   localparam int BANK_SCAN_FIRST = LANES * LANE_SCAN_CHAINS;
   localparam int TOP_SCAN_FIRST = BANK_SCAN_FIRST + BANK_SCAN_CHAINS;
   localparam int RING_BACK = LANES + 1;
+  localparam int ADDR_LOW_W = ADDR_W - CFG_BASE_W;
 
   // resets
   logic [COPIES-1:0]                  func_rst_n;
@@ -117,8 +118,13 @@ module cqd_top
   logic [BANKS-1:0][ENTRY_W-1:0]      ret_entry;
 
   // ring writes
+  // Host addresses are multiples of 16. The bank drives the low address bits
+  // as constants that its timing view has no arcs for, so they are tied here
+  // instead, where timing sees the constant, and the bank's copies go unread.
   logic [BANKS-1:0]                   rw_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [BANKS-1:0][ADDR_W-1:0]       rw_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [BANKS-1:0][DATA_W-1:0]       rw_data;
 
   // register ring, word L enters lane L, word 4 the bank and word 5 comes back to the root
@@ -404,16 +410,16 @@ module cqd_top
   );
 
   assign rw0_valid = rw_valid[0];
-  assign rw0_addr = rw_addr[0];
+  assign rw0_addr = {rw_addr[0][ADDR_W-1:ADDR_LOW_W], ADDR_LOW_W'(0)};
   assign rw0_data = rw_data[0];
   assign rw1_valid = rw_valid[1];
-  assign rw1_addr = rw_addr[1];
+  assign rw1_addr = {rw_addr[1][ADDR_W-1:ADDR_LOW_W], ADDR_LOW_W'(0)};
   assign rw1_data = rw_data[1];
   assign rw2_valid = rw_valid[2];
-  assign rw2_addr = rw_addr[2];
+  assign rw2_addr = {rw_addr[2][ADDR_W-1:ADDR_LOW_W], ADDR_LOW_W'(0)};
   assign rw2_data = rw_data[2];
   assign rw3_valid = rw_valid[3];
-  assign rw3_addr = rw_addr[3];
+  assign rw3_addr = {rw_addr[3][ADDR_W-1:ADDR_LOW_W], ADDR_LOW_W'(0)};
   assign rw3_data = rw_data[3];
 
   assign scan_out[TOP_SCAN_FIRST +: TOP_SCAN_CHAINS] = '0;
