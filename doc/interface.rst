@@ -479,7 +479,12 @@ Within five ``clk`` cycles of ``rst_n`` falling, and until it has risen,
 ``LANE_CTRL.enable``. Before that it must reprogram every ring in use
 (configuration, producer and consumer index) and the lane's key and table
 entries, because the SRAMs keep stale state through a reset and power up
-random. A register request in flight when ``reg_rst_n`` falls gets no
+random. A ring is programmed in this order: its configuration with ``enable``
+= 0, its producer and consumer indices, then its configuration with
+``enable`` = 1. In another order the ring is briefly recomputed from stale
+indices and may broadcast a wrong level until the index writes recompute it
+again (in a four-state simulation that level is unknown). A register request
+in flight when ``reg_rst_n`` falls gets no
 response; a write in flight may or may not have been performed. A request in
 the first ``reg_clk`` cycle after ``reg_rst_n`` rises is served normally. A
 completion offered in the first cycle after ``rst_n`` rises is not accepted
