@@ -242,7 +242,10 @@ the previous response is undefined. A response comes after at least 8
 ``reg_clk`` cycles. Its longest wait is set by the access (see the register
 tables). The error bit is set for an unknown address, a write to a read-only
 register, an access to a node whose core is in reset, and the cases named
-below. An access with the error bit set has no effect.
+below. An access with the error bit set has no effect, with one exception:
+when ``rst_n`` falls while a node's core is performing an access, the access
+is answered with an error and a write may or may not have taken effect, so
+software reads the register again after the reset.
 
 Address bits ``[19:16]`` select the node and ``[15:0]`` the register (one
 32-bit register per address).
