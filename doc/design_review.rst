@@ -165,3 +165,22 @@ models of ``make model``.
      - A register write of a consumer index takes the first cycle without a
        doorbell for that bank. The specification states the wait.
      - ``registers``
+   * - P3
+     - The slice pipeline model found that the producer macro holds two
+       rings a word. A completion to ring 2k+1 two slots behind one to ring
+       2k reads the word at the edge at which it is written, and forwarding
+       on a ring match does not cover it.
+     - high
+     - The issue logic holds such an operation back one cycle, so the
+       producer macro is never read at a word being written. The model
+       checks the equivalent forwarding of whole words.
+     - Slice pipeline model; ``workload`` and ``mixed`` (random rings, no
+       directed case yet)
+   * - P4
+     - A ring configured with enable 1 before its indices are written is
+       recomputed from stale indices. In hardware the wrong level is
+       corrected by the index writes; in a four-state simulation the level
+       is unknown and spreads into every lane's mirror.
+     - low
+     - The specification gives the programming order (enable last).
+     - Every testbench run programs rings in that order
