@@ -15,7 +15,12 @@ The block is built in ASAP7 and runs at 1.0 GHz at the slow corner (SS, 0.63 V,
 bank partition and the top, which holds the crossbar and the shared units.
 What is seen at the ports and registers is defined in the interface
 specification, and this document does not repeat it. The sizes below are those
-of ``cqd_pkg`` with ``RINGS`` = 1,024.
+of ``cqd_pkg``.
+
+The block has 768 rings (``RINGS``), 192 in each bank. The architecture allows
+768 to 1,024, and we took the lower end at the first synthesis because it comes
+nearest the planned size. The registers refuse ring numbers of 768 and up
+(interface specification, sections Lane registers and Bank registers).
 
 Data flow
 ---------
@@ -27,25 +32,26 @@ The select bit and the in-flight count of each entry are kept in flops beside
 the decision logic, and the table macro holds only the ring pairs, which only
 software writes. After the table read the lane registers the ring pair and
 looks up both rings in its occupancy mirror, a 2-bit level for each of the
-1,024 rings. The decision then reads the entry's select bit and count, picks
+768 rings. The decision then reads the entry's select bit and count, picks
 the ring and writes both back in the same cycle. The completion is written
 into the lane's shared buffer on the list of its bank, and the allocator in the
 top is told.
 
 Ring ``r`` lives in bank ``r[1:0]`` at index ``r[9:2]``. For example, ring 37
 (binary 10 0101) is in bank 1 at index 9. Taking the bank from the low bits
-keeps the four banks equally loaded for any multiple of 4 rings, so ``RINGS``
-can drop to 768 without idling a bank (Design review, row R5).
+keeps the four banks equally loaded for any multiple of 4 rings, and with 768
+rings each bank holds indices 0 to 191 (Design review, row R5).
 
 The allocator grants at most one completion per lane and one per bank in each
 cycle. A granted lane reads the head of that bank's list and sends the record
 (data, ring and entry index) east. The crossbar registers it once in the top
 before it enters the bank slice.
 
-A bank slice holds three macros for its 256 rings: the producer indices, the
-consumer indices (two 16-bit indices in 32-bit slots per 64-bit word) and the
-configuration words. A record reads the consumer index and configuration first
-and the producer index one edge later. The slice forms the limit (consumer
+A bank slice holds three macros for its 192 rings, each with room for 256: the
+producer indices, the consumer indices (two 16-bit indices in 32-bit slots per
+64-bit word, so rings ``2k`` and ``2k + 1`` of a slice share word ``k``) and
+the configuration words. A record reads the consumer index and configuration
+first and the producer index one edge later. The slice forms the limit (consumer
 index plus ring size) before the producer data arrives. The producer loop then
 has one cycle for select, compare and increment. The loop takes the index
 forwarded from the two operations ahead when they hit the same ring. A record
@@ -66,35 +72,43 @@ so neither can break the order of a flow.
 The host returns ring slots with doorbells on the east side, one per cycle and
 without backpressure. The bank registers each doorbell once and writes the
 consumer index through the consumer macro's write port at the next edge. The
-ring's bit is set in the slice's 256-bit pending vector, where repeats merge,
+ring's bit is set in the slice's 192-bit pending vector, where repeats merge,
 and a recompute later reads the ring through the slice pipeline and broadcasts
 its level if it changed.
 
 Levels and units
 ----------------
 
-The planned cell counts are the architecture's estimates. They are replaced by
-the figures of the first synthesis. Until then, the sizes in this document
-that depend on them are estimates.
+The cell counts below are those of the synthesis of commit 49fc688, with 768
+rings, beside the architecture's plan.
 
-============  ===============  ===========================================  =============  ======
-Level         Instances        Units                                        Planned cells  Macros
-============  ===============  ===========================================  =============  ======
-``cqd_lane``  ``u_lane0`` to   hash, indirection table, occupancy mirror,   18,000 each    4 each
-              ``u_lane3``      select bits and counts, shared buffer and
+============  ===============  ==========================================  =========  ==============  ======
+Level         Instances        Units                                       Planned    Synthesized     Macros
+                                                                           cells      cells (flops)
+============  ===============  ==========================================  =========  ==============  ======
+``cqd_lane``  ``u_lane0`` to   hash, indirection table, occupancy mirror,  18,000     24,350          4 each
+              ``u_lane3``      select bits and counts, shared buffer and   each       (5,559) each
                                bank lists, lane registers, ring node
-``cqd_bank``  ``u_bank``       four slices ``u_slice0`` to ``u_slice3``     24,000         12
-                               (input queue, pipeline, recompute, output
+``cqd_bank``  ``u_bank``       four slices ``u_slice0`` to ``u_slice3``    24,000     49,645          12
+                               (input queue, pipeline, recompute, output              (20,181)
                                queue), doorbell routing, bank registers,
                                ring node
-``cqd_top``   top              allocator, crossbar, repeaters, reset        11,000 own     none
-                               synchronizers, ring root and root
+``cqd_top``   top              allocator, crossbar, repeaters, reset       11,000     5,260 own       none
+                               synchronizers, ring root and root           own        (1,216)
                                registers, memory test controller
-============  ===============  ===========================================  =============  ======
+============  ===============  ==========================================  =========  ==============  ======
 
-This comes to about 107,000 cells and 28 macros. The ring count moves size
-most, through the four mirrors (2,048 flops and 1,024 clock gates in each
-lane).
+That is about 152,000 cells and 28 macros, against 107,000 planned, so the
+design is off the planned size even at the lower ring count. Two parts account
+for most of it. In each lane the in-flight counts take about 12,900 cells,
+because a count can see five updates in a cycle (one decision and a retire
+from each bank). In the bank each slice keeps its record queues in flops,
+about 3,900 cells for the input queue and 2,600 for the output queue. Both
+are needed at their size, and we neither padded nor cut function to reach the
+plan. The floorplan is sized from these counts instead (see Partition sizes).
+
+The mirror holds 1,536 flops in each lane. Its rings share one clock gate per
+bank, four in a lane, since a bank updates at most one of its rings per cycle.
 
 =================================  ======================  ===========  ===============
 Macro                              Cell                    Size (um)    Count
@@ -124,7 +138,7 @@ Edge  Unit    Register                        Work in the cycle before the edge
 3     lane    ring pair register              the half of the word holding the entry
                                               is selected
 4     lane    level register                  both rings are looked up in the mirror
-                                              (two 1024:1 selects of a level-3 flag)
+                                              (two 768:1 selects of a level-3 flag)
 5     lane    decision, buffer write,         select bit and count are read, decided
               enqueue pulse                   and written back, and the completion is
                                               appended to its bank's list
@@ -153,10 +167,23 @@ Lane
 ~~~~
 
 The mirror lookups got a stage of their own because the table read, ring pick,
-fan-out to 1,024 leaves, the 1024:1 select and the decision came to more than
-one cycle even in SLVT (Design review, row R8). Because the decision reads and
-writes the select bit and count in one cycle, the next completion of the same
-entry sees the result without forwarding.
+fan-out to every ring of the mirror, the wide select and the decision came to
+more than one cycle even in SLVT (Design review, row R8, counted at 1,024
+rings). Because the decision reads and writes the select bit and count in one
+cycle, the next completion of the same entry sees the result without
+forwarding.
+
+An entry moves only when its count is 0, so all of its completions in flight
+are on one ring and come back from one bank. Two banks therefore never retire
+one entry in the same cycle, although the lane would count both. A retire that
+arrives in the cycle of a decision may count for that decision or not, and
+either order keeps flows in order, because a late retire can only delay a
+move. For the same reason the mirror may lag the banks by any number of cycles
+and needs no bound for correctness. The 8-bit count cannot overflow. One
+entry's completions in flight fit in the lane buffer (32), one slice input
+queue (16), one output queue (8) and about a dozen pipeline and retire
+registers, some 70 in all. The lane decision model checks these points
+(Protocol models, section Lane decision).
 
 The ready output is registered. It opens only while the buffer has a free
 place for each completion already in the four stages plus the one that may be
@@ -179,46 +206,82 @@ Bank slice
 The loop register drives the producer macro's write port, and the index is
 written back one edge after the loop. Forwarding two deep covers the two
 operations whose write has not yet reached the macro, and the producer read is
-skipped when a forward will replace it. The cycle before edge 14 also computes
-the level from the new producer index and the three bounds, and a level that
-differs from the last one broadcast for the ring is sent to the lanes.
+skipped when a forward will replace it. Only records (dropped ones included)
+and producer writes forward their index. A producer write passes through the
+loop like a record, so the operation behind it takes the written index.
+Recomputes and configuration writes leave the index alone and forward
+nothing. The cycle before edge 14 also computes the level from the new
+producer index and the three bounds, and a level that differs from the last
+one broadcast for the ring is sent to the lanes.
 
-An operation is a record, a register access to a ring's configuration or
-producer index, or a recompute of a pending ring. Records take the slots they
-can, and a recompute takes a slot with no record to issue. One slot in
-``FORCED_SLOT_PERIOD`` (32) is given by force to a waiting register access or
-recompute, alternately when both wait. This bounds the wait of a register
-access under any traffic (Design review, row 5.4, and the interface
-specification, section Bank registers). Pending rings whose last broadcast
-level is 3 are recomputed first, then lower indices first.
+An operation is a record, a register access to a ring's configuration, producer
+index or consumer index, or a recompute of a pending ring. A read of
+``RING_CONS`` needs the consumer read port and so takes a slot, as a read of
+``RING_PROD`` does. A consumer write goes to the write port instead (see
+Register ring). Records take the slots they can, and a recompute takes a slot
+with no record to issue. One slot in ``FORCED_SLOT_PERIOD`` (32) is given by
+force to a waiting register access or recompute, alternately when both wait.
+This bounds the wait of a register access under any traffic (Design review,
+row 5.4, and the interface specification, section Bank registers). A forced
+slot whose owner is held back by one of the hazards below is tried again in
+the next two cycles. Pending rings whose last broadcast level is 3 are
+recomputed first, then lower indices first.
 
-Two hazards on the index macros are handled at issue. An operation that would
-read the consumer word being written by a doorbell at that edge waits one
-cycle, and then reads the new index. An operation whose producer read at the
-next edge would meet a write to the other ring of the same word also waits one
-cycle, because a read during a write of one address is undefined for these
-macros. A producer read of the same ring needs no wait, since forwarding
-replaces it.
+A recompute clears its ring's pending bit when it takes its slot (the bit falls
+at the edge after issue), rather than when it leaves the loop. A doorbell that
+sets the bit at the same edge wins, so a change made while the recompute is in
+flight is recomputed again. A register write of a ring's configuration or producer index
+sets the bit when it takes its own slot, not when the request arrives, so no
+recompute can pass it. A consumer write sets it at the write port, as a
+doorbell does.
+
+Two hazards on the index macros are handled at issue, and neither macro is
+ever read at a word that is being written:
+
+* An operation that reads the consumer index (a record, a recompute or a
+  register read) waits one cycle when a doorbell writes its consumer word at
+  that edge. The check compares words, not rings, because rings ``2k`` and
+  ``2k + 1`` share one. The operation then reads the new index, and it waits
+  again for as long as doorbells keep writing that word.
+* The producer macro also holds two rings a word. An operation whose producer
+  read at the next edge meets a write to its partner ring (the other half of
+  its word) waits one cycle, because the macro's read during a write is
+  undefined. The slice pipeline model forwards whole words instead, which is
+  equivalent. A producer read of the same ring needs no wait, since
+  forwarding replaces it.
+
+Software programs a ring in a fixed order: configuration with ``enable`` = 0,
+then the producer and consumer indices, then configuration with ``enable`` = 1
+(interface specification, section Resets). Each write sets the pending bit,
+and in any other order a recompute may read stale indices of an enabled ring
+and broadcast a wrong level until the index writes correct it (Design review,
+row P4).
+
+The slice pipeline model checks these rules cycle by cycle on three rings, two
+of them in one word (Protocol models, section Slice pipeline).
 
 Latency
 ~~~~~~~
 
-==========================================================  ==========  =====
-Stage                                                       Unit        Edges
-==========================================================  ==========  =====
-port, table read, ring pair, level, decision and enqueue    lane        5
+Latency is counted in cycles from the edge that samples ``cplN_valid`` (edge 1)
+to the edge after which ``rwN_valid`` is high (edge 14), with empty queues and
+the host ready.
+
+==========================================================  ==========  ======
+Stage                                                       Unit        Cycles
+==========================================================  ==========  ======
+table read, ring pair, level, decision and enqueue          lane        4
 grant, buffer read, lane output register                    top, lane   3
 crossbar register, slice input register                     top, bank   2
 consumer and configuration read, producer read, loop, head  bank        4
-total, against the specification's limit of 16                          14
-==========================================================  ==========  =====
+total, against the specification's limit of 16                          13
+==========================================================  ==========  ======
 
 The count holds only while the allocator grants on an enqueue pulse of the same
 cycle, the slice issues straight from its input register, and empty queues are
-bypassed. An extra register anywhere on this path uses one of the two spare
-edges. The testbench measures the idle figure as ``FIGURE
-idle_latency_cycles``, from the edge that samples ``cplN_valid`` to the edge
-after which ``rwN_valid`` is high, with empty queues and the host ready.
+bypassed. An extra register anywhere on this path uses one of the three spare
+cycles. The testbench measured 13 cycles on the RTL in the simulator (``FIGURE
+idle_latency_cycles``, the worst of every lane to every bank).
 
 A level computed in the cycle before edge 14 is registered in the slice, once
 in the top's repeaters and once at the lane's mirror input. The mirror holds it
@@ -236,10 +299,11 @@ The sustained target is 3.5 completions per cycle over uniformly hashed flows,
 with one doorbell per eight completions. Each slice then needs about 0.98 slots
 per cycle. That left too little when recomputes took slots from records
 (Design review, row R4). Recomputes now use only idle slots and the forced
-slot. Records keep at least 31 slots in 32, so a doorbell every cycle lowers
-the ceiling only to 31/32 of 4, which is 3.875 per cycle. Levels then reach the
-lanes late, but none is lost, because a pending bit stays set until its
-recompute has issued.
+slot. Records lose the forced slot and, when its owner is held back, its two
+retries, so they keep at least 29 slots in 32. A record also waits a cycle
+whenever a doorbell writes its consumer word. Under a doorbell every cycle
+levels reach the lanes late, but none is lost, because a pending bit stays set
+until its recompute has issued.
 
 ==================================================  ================
 Load per slice at 3.5 completions per cycle         Slots per cycle
@@ -281,10 +345,20 @@ must cover at full rate, and the rest absorbs contention.
        slice stops issuing. A slice only issues a record with a free place, so
        the slice pipeline never stalls.
 
-The testbench's workload run measures ``FIGURE completions_per_cycle`` (target
-3.5 or more) and the completions of each bank, and a second run rings a
-doorbell every cycle. These runs decide whether the depths hold, and no figure
-is claimed here before them.
+The testbench measured these rates on the RTL in the simulator, with every
+lane offering a completion in every cycle:
+
+==============================================  =======================
+Run                                             Completions per cycle
+==============================================  =======================
+``workload``, one doorbell per eight            3.65 (target 3.5)
+completions (``completions_per_cycle``)
+``doorbell_storm``, a doorbell every cycle      3.63
+(``storm_completions_per_cycle``)
+==============================================  =======================
+
+Both rates were reached with the depths above. The workload run also checks
+that each bank carries 20% to 30% of the completions.
 
 Clocks and modes
 ----------------
@@ -325,9 +399,12 @@ sides of a port. ``reg_clk`` drives only the ring nodes, about 110 flops in
 each partition, and its tree is small.
 
 Clock gates are integrated clock gate cells behind ``cqd_clock_gate``, with
-their test enable on ``scan_en``. The lane gates each mirror ring and each
-buffer place's link and entry index, and the bank gates each queue place. This
-keeps the large flop arrays free of hold muxes.
+their test enable on ``scan_en``. The lane gates each buffer place's link and
+entry index, and the bank gates each queue place, which keeps these flop
+arrays free of hold muxes. The lane mirror has one gate per bank, four in all,
+opened by that bank's update, and each ring's two flops load on a match of
+the ring index. A gate per ring made every ring a clock domain of its own,
+which slowed the simulator about sixfold for some 770 cells a lane saved.
 
 Resets
 ------
@@ -353,7 +430,10 @@ Partition port         Source                                      Resets
 Both halves of each register bridge are reset by ``reg_rst_n`` only, never by
 ``rst_n``, so the request and acknowledge toggles cannot disagree after either
 reset alone (Design review, row R6). While the core is in reset, the core half
-answers each request at once with an error. ``mbist_mode`` passes a
+answers each request at once with an error. A register write that the core
+reset cuts while the core half performs it is also answered with an error, and
+it may or may not have taken effect, so software reads the register again
+(interface specification, section Register ring). ``mbist_mode`` passes a
 synchronizer and a distribution register of the same depth as ``rst_n``. A
 change of ``mbist_mode`` made at least two ``clk`` cycles before ``rst_n``
 rises reaches the partitions no later than the release. The effect of each
@@ -438,10 +518,16 @@ with an error a word that comes back with any other field.
 Register accesses reach the tables and macros through the functional paths of
 their partition. In a lane, a table access closes the port and waits for the
 pipeline to drain, because it borrows the table's ports and the decision's
-entry selectors. In a bank, accesses to configuration and producer index take a
-slice slot in order with records. A consumer index write takes the consumer
-write port in the first cycle without a doorbell for that bank (Design review,
-row P2). The waits and outcomes are listed in the interface specification.
+entry selectors. In a bank, accesses to configuration and producer index and
+reads of the consumer index take a slice slot in order with records. A
+consumer index write takes the consumer write port in the first cycle without
+a doorbell for that bank (Design review, row P2). The waits and outcomes are
+listed in the interface specification.
+
+On an idle block the testbench sees a response 11 ``reg_clk`` cycles after the
+request for the root's registers and 15 to 16 cycles for a lane or the bank,
+in the simulator on the RTL, against the interface specification's minimum
+of 8 cycles.
 
 Memory test
 -----------
@@ -468,13 +554,13 @@ k + 4      read data compared into the sticky fail flop
 =========  ==============================================================
 
 The controller counts four cycles past the last operation, by which time the
-last read has been compared, and then sets done. A run therefore takes about 2,565 ``clk``
-cycles, against the specification's limit of 20,000. Two-port macros are
-written through their write port and read through their read port. The fail
-bits return to the root as 28 static signals and are read on the register ring
-(interface specification, section Memory test). The macro models used in
-simulation take a stuck-at fault from the testbench's fault package, and one
-run can inject a fault into each macro in turn.
+last read has been compared, and then sets done. A run of the RTL took 2,565
+``clk`` cycles in the simulator, against the specification's limit of 20,000.
+Two-port macros are written through their write port and read through their
+read port. The fail bits return to the root as 28 static signals and are read
+on the register ring (interface specification, section Memory test). The
+macro models used in simulation take a stuck-at fault from the testbench's
+fault package, and one run can inject a fault into each macro in turn.
 
 The architecture placed each test mux on the D side of the register that
 drives the macro. The table macro's address comes straight from the hash of
@@ -507,28 +593,30 @@ rules:
   hold an asynchronous value that has not settled when it is shifted out.
 
 Each partition brings its chains out unchained to its ``scan_in`` and
-``scan_out`` ports, and the top wires them to its own. The chain counts are
-derived from estimated flop counts and are set again from the first synthesis.
+``scan_out`` ports, and the top wires them to its own. The chain counts were
+set from the flops of the first synthesis, and the lengths are those stitched
+in the layout.
 
-============  =================  ============================  ===========  ===========
-Level         Flops (estimate)   Chains                        clk chains   Average
-============  =================  ============================  ===========  ===========
-``cqd_lane``  about 5,000        ``LANE_SCAN_CHAINS`` = 12     11           about 445
-``cqd_bank``  about 22,000       ``BANK_SCAN_CHAINS`` = 48     47           about 466
-``cqd_top``   about 1,200        ``TOP_SCAN_CHAINS`` = 4       3            about 330
-============  =================  ============================  ===========  ===========
+============  ==========  ============================  ======================  ==========
+Level         Flops       Chains                        ``clk`` chains          ``reg_clk``
+                                                                                chain
+============  ==========  ============================  ======================  ==========
+``cqd_lane``  5,559       ``LANE_SCAN_CHAINS`` = 14     13 of 419 to 420 flops  108 flops
+``cqd_bank``  20,181      ``BANK_SCAN_CHAINS`` = 48     47 of 427 to 428 flops  108 flops
+``cqd_top``   1,216 own   ``TOP_SCAN_CHAINS`` = 4       3 of 342 to 343 flops   188 flops
+============  ==========  ============================  ======================  ==========
 
-The top has 4 x 12 + 48 + 4 = 100 chains in all. In the lane the mirror (2,048
-flops) and the entries' select bits and counts (2,304) make up most of the
-estimate. Eleven ``clk`` chains hold at most 5,500 flops, so a lane that comes
-out above that needs a thirteenth chain. The bank's flops are mostly queue
-places (16 of 146 bits and 8 of 183 bits in each slice), and its chains have
-7% headroom. A chain of 500 flops shifts in 5 us at 100 MHz.
+The ``reg_clk`` chain of each level is on its last port. The top's ports carry
+4 x 14 + 48 + 4 = 108 chains, lanes 0 to 3 first, then the bank, then the
+top's own. In the lane the entries' select bits and counts (2,304 flops) and
+the mirror (1,536) make up most of the flops, and the bank's are mostly queue
+places (16 of 146 bits and 8 of 183 bits in each slice). The longest chain,
+428 flops, leaves 14% headroom and shifts in 4.3 us at 100 MHz.
 
 Floorplan
 ---------
 
-The die is about 298 um by 208 um (1.43:1), wider east-west. Completions enter
+The die is about 316 um by 236 um (1.34:1), wider east-west. Completions enter
 on the west and ring writes leave on the east, and the floorplan follows the
 data from west to east.
 
@@ -539,47 +627,59 @@ data from west to east.
 * The bank partition runs full height on the east, with slice N in line with
   lane N.
 
-===========================================  =====
+===========================================  ======
 Width                                        um
-===========================================  =====
-lane                                         152
+===========================================  ======
+lane                                         153.36
 channel, lane to column                      12
 top column                                   32
 channel, column to bank                      12
-bank partition                               87
-core                                         295
-die, with about 1.5 um of margin each side   298
-===========================================  =====
+bank partition                               103.09
+core                                         312.45
+die, with about 2 um of margin each side     316.5
+===========================================  ======
 
-The height is four 42 um lanes and three 12 um channels, 204 um, which the
-bank partition matches. With about 2 um of margin above and below, the die is
-208 um high. No channel is wider than the specification's 12 um.
+The height is four 48.87 um lanes and three 12 um channels, which makes
+4 x 48.87 + 3 x 12 = 231.5 um. The bank partition is 231.93 um high (859 rows), just above the
+stack, and with about 2 um of margin above and below the die is 236 um high.
+The floorplan script rounds the core and the margins up to its placement grid,
+which can add a micron or two. No channel is wider than the specification's
+12 um.
+
+The partition heights were set from the cell areas of the first placement,
+which put the die at about 334 by 236 um (1.41:1). The widths now follow the
+smaller cell areas of the synthesis of commit 49fc688, and the die comes to
+1.34:1 against the requirement's about 1.4:1.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
 Each partition keeps the height that the top gives it and takes the width that
 gives its starting utilization. The floorplan script computes this width from
-the synthesized cell area, counting flops at their scan size. The figures here
-are estimates from the planned counts.
+the synthesized cell area, counting each flop at the size of its scan twin.
 
-A lane holds about 5,000 scan flops at 0.36 um2 (1,820 um2), 1,024 mirror clock
-gates (270 um2) and about 12,000 other cells near 0.10 um2 (1,200 um2), about
-3,300 um2 of cells in all. At 54% that needs about 6,100 um2, and with the
-587 um2 of macros a 42 um high lane is about 152 um wide. At 144 um, the
-width first planned, a lane would come to 57% with its halos (Design review,
-row R10).
+=====================================  ===============  ===============
+Item                                   ``cqd_lane``     ``cqd_bank``
+=====================================  ===============  ===============
+cells, flops at scan size              3,729 um2        9,798 um2
+starting utilization                   54%              52%
+area for the cells                     6,905 um2        18,842 um2
+macros                                 587 um2          5,056 um2
+core area                              7,492 um2        23,898 um2
+height                                 48.87 um         231.93 um
+                                       (181 rows)       (859 rows)
+width, rounded up to whole sites       153.36 um        103.09 um
+=====================================  ===============  ===============
 
-The bank partition was planned at about 87 um by 204 um at 52%, which holds
-about 6,600 um2 of cells beside its 5,060 um2 of macros. The flop estimate of
-about 22,000 is well above what the planned 24,000 cells assumed, and those
-flops alone take about 8,000 um2. We therefore expect the bank partition to
-come out wider than 87 um, and the die wider than 298 um, unless the queues are
-made smaller in area. The first synthesis decides this, and the outline is
-fixed from it.
+For example, the lane's width is (3,729 / 0.54 + 587) / 48.87 = 153.31 um,
+which rounds up to 153.36 um at the 0.054 um site.
 
-The top's own cells, about 11,000, need about 1,400 um2, a fifth of the
-column. The column's width is set by routing. At the middle of the column
+Clock tree, hold repair and routing add cells, mostly hold buffers. The routed
+lane holds 28,397 cells at 59.9% utilization and the routed bank partition
+70,010 at 61.7%, against 24,350 and 49,645 at synthesis.
+
+The top's own cells take about 740 um2 at synthesis, a tenth of the column.
+The column's width is set by routing. At the middle of the column
 the records of all four lanes cross (4 x 146 bits), because each lane feeds a
 mux beside each slice. With the level broadcasts, retires, grants and test
 signals that makes about 700 vertical signals. M5 and M7 give about 1,160
@@ -607,8 +707,8 @@ bank        configuration    back to back with the consumer macro, mirrored so i
                              face the output queue and the east edge
 ==========  ===============  ==============================================================
 
-Each slice is centred on the height of its lane, 54 um apart (a 42 um lane and
-a 12 um channel).
+Each slice is centred on the height of its lane, 61 um apart (a 48.87 um lane
+and a 12 um channel, rounded).
 
 Pins
 ~~~~
@@ -722,3 +822,18 @@ written.
      - The SRAMs keep stale state through a reset, and a completion must not
        reach an unprogrammed ring.
      - 5.1
+   * - ``RINGS`` is 768, the lower end of the accepted range, in place of the
+       planned 1,024.
+     - Synthesis came out well above the planned cell counts, and 768 comes
+       nearest them.
+     - R5
+   * - An operation whose partner ring in the producer word is written at its
+       read edge waits one cycle.
+     - The producer macro holds two rings a word, and forwarding on a ring
+       match does not cover a read of a word being written.
+     - P3
+   * - Software programs a ring with ``enable`` = 0, then its indices, then
+       ``enable`` = 1.
+     - A ring enabled before its indices are written is recomputed from stale
+       indices.
+     - P4
