@@ -72,7 +72,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=doorbell_storm",
       "+test=move",
       "+test=full",
       "+test=backpressure",

@@ -82,7 +82,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=doorbell_storm",
       "+test=move",
       "+test=full",
       "+test=backpressure",

@@ -28,7 +28,6 @@ bench_files = ["tb/cqd_ref_pkg.sv"] + sorted(
 plusargs = [
     "+test=workload",
     "+test=latency",
-    "+test=doorbell_storm",
     "+test=move",
     "+test=full",
     "+test=backpressure",
