@@ -90,7 +90,8 @@
       "+test=reset_ring",
       "+test=reset_both +seed=7",
       "+test=mbist",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=5"
     ],
     "instance": "dut.u_bank"
   },

@@ -37,6 +37,7 @@ plusargs = [
     "+test=reset_both +seed=7",
     "+test=mbist",
     "+test=mixed +seed=2",
+    "+test=mixed +seed=5",
 ]
 clocks = [
     {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},

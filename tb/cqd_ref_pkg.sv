@@ -137,7 +137,6 @@ package cqd_ref_pkg;
   // what one lane offers
   class lane_traffic;
     int rate = 0;
-    bit any_flow = 1'b0;
     logic [23:0] pool[$];
     logic [23:0] script_flow[$];
     longint script_edge[$];
@@ -418,6 +417,14 @@ package cqd_ref_pkg;
                        outstanding.num() - grown, accepted_count, written_count, grown));
       settled_drops += grown;
       outstanding.delete();
+    endfunction
+
+    // the same, when only one counter can have moved
+    function automatic void settle_counter(int index, logic [31:0] value);
+      logic [31:0] counters[2 * BANKS];
+      counters = drop_known;
+      counters[index] = value;
+      settle(counters);
     endfunction
 
     // rst_n loses whatever was in flight and clears the lanes' registers

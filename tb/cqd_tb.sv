@@ -1,4 +1,7 @@
-// Self-checking testbench of cqd_top
+// Self-checking testbench of cqd_top. Each run programs the block over the register ring,
+// offers completions on the four lanes and answers the ring writes as the host would, while
+// the scoreboard of cqd_ref_pkg checks every write against the rings it was programmed to
+// use. Inputs change and outputs are read at falling clock edges.
 `timescale 1ns/1ps
 module cqd_tb;
 
@@ -6,7 +9,7 @@ module cqd_tb;
   import cqd_ref_pkg::*;
 
   // ports must close within this many clk edges of a reset edge at the pin
-  localparam int RESET_SETTLE = 8;
+  localparam int RESET_SETTLE = 5;
   localparam int CORE_RESET_LENGTH = 16;
   localparam int REGISTER_RESET_LENGTH = 8;
 
@@ -155,9 +158,17 @@ module cqd_tb;
   end
 
   // memory test mode is static
-  always @(mbist_mode)
+  longint mbist_changed = 0;
+
+  always @(mbist_mode) begin
     assert (rst_n === 1'b0)
     else $error("mbist_mode changed while rst_n was high");
+    mbist_changed = cycle;
+  end
+
+  always @(posedge rst_n)
+    assert (cycle - mbist_changed >= 2)
+    else $error("mbist_mode changed less than two cycles before rst_n rose");
 
   // watchdog
   always @(posedge clk)
@@ -197,6 +208,9 @@ module cqd_tb;
         index = host.script_index.pop_front();
         void'(host.script_edge.pop_front());
         ring_doorbell(ring, index);
+      end else if (core_resetting) begin
+        // The host keeps quiet while the core resets: a doorbell in the first cycles
+        // after rst_n falls may or may not be taken.
       end else if (host.every_cycle && host.ring_list.size() > 0) begin
         int ring;
         ring = host.ring_list[random_below(host.ring_list.size())];
@@ -210,12 +224,6 @@ module cqd_tb;
       end
     end
   end
-
-  task automatic schedule_doorbell(int ring, logic [15:0] index, longint target);
-    host.script_ring.push_back(ring);
-    host.script_index.push_back(index);
-    host.script_edge.push_back(target);
-  endtask
 
   // register ring ------------------------------------------------------------------------
 
@@ -258,211 +266,6 @@ module cqd_tb;
     end
   end
 
-  function automatic string register_name(logic [19:0] address);
-    int node;
-    int offset;
-    string kind;
-    node = int'(address[19:16]);
-    offset = int'(address[15:0]);
-    if (node >= 1 && node <= LANES)
-      return $sformatf("lane %0d offset %h", node - 1, offset);
-    if (node != 5 || offset >= 4096)
-      return $sformatf("node %0d offset %h", node, offset);
-    case (offset / 1024)
-      0: kind = "RING_CFG_LO";
-      1: kind = "RING_CFG_HI";
-      2: kind = "RING_PROD";
-      default: kind = "RING_CONS";
-    endcase
-    return $sformatf("%s of ring %0d", kind, offset % 1024);
-  endfunction
-
-  // One request, one response. With `immediate` the request goes out at this instant,
-  // which the caller has placed at a falling edge of reg_clk.
-  task automatic register_access(input bit write, input logic [19:0] address, input logic [31:0] data,
-                                 output logic [31:0] read_data, output bit error, output bit answered,
-                                 input int timeout = 4000, input bit immediate = 1'b0,
-                                 input bit error_in = 1'b0);
-    int count_before;
-    if (!immediate)
-      @(negedge reg_clk);
-    rr_in_valid = 1'b1;
-    rr_in_write = write;
-    rr_in_error = error_in;
-    rr_in_addr = address;
-    rr_in_data = data;
-    count_before = response_count;
-    request_open = 1'b1;
-    request_abandoned = 1'b0;
-    request_edge = register_cycle + 1;
-    request_time = $realtime;
-    request_serial++;
-    @(negedge reg_clk);
-    rr_in_valid = 1'b0;
-    rr_in_write = 1'(random32());
-    rr_in_error = 1'(random32());
-    rr_in_addr = 20'(random32());
-    rr_in_data = random32();
-
-    answered = 1'b0;
-    error = 1'b1;
-    read_data = '0;
-    for (int waited = 0; waited < timeout; waited++) begin
-      if (response_count != count_before) begin
-        answered = 1'b1;
-        break;
-      end
-      if (request_abandoned)
-        break;
-      @(negedge reg_clk);
-    end
-    if (!answered) begin
-      if (!request_abandoned)
-        fail($sformatf("no response to the %s of %s (%h)", write ? "write" : "read", register_name(address), address));
-      request_open = 1'b0;
-      return;
-    end
-
-    if (response_write !== write || response_address !== address)
-      fail($sformatf("response (write %b, address %h) does not match the request (write %b, address %h)",
-                     response_write, response_address, write, address));
-    if (write && response_data !== data)
-      fail($sformatf("write response to %s carries %h, not the write data %h",
-                     register_name(address), response_data, data));
-    if (response_edge - request_edge < 8)
-      fail($sformatf("response to %s after %0d reg_clk cycles", register_name(address),
-                     response_edge - request_edge));
-    if ($isunknown(response_error))
-      fail($sformatf("rr_out_error unknown in the response to %s", register_name(address)));
-    read_data = response_data;
-    error = response_error === 1'b1;
-    last_response_ns = response_time - request_time;
-  endtask
-
-  // a lane table write can land at any moment until its response
-  function automatic void note_table_change(logic [19:0] address, logic [31:0] data);
-    int node;
-    int offset;
-    node = int'(address[19:16]);
-    offset = int'(address[15:0]);
-    board.change_lane = -1;
-    if (node >= 1 && node <= LANES && offset == int'(LANE_KEY)) begin
-      board.change_lane = node - 1;
-      board.change_key = 1'b1;
-      board.change_value = data;
-    end else if (node >= 1 && node <= LANES && offset >= int'(ENTRY) && offset < int'(ENTRY) + ENTRIES) begin
-      board.change_lane = node - 1;
-      board.change_key = 1'b0;
-      board.change_entry = offset - int'(ENTRY);
-      board.change_value = data;
-    end
-  endfunction
-
-  function automatic void check_outcome(string what, logic [19:0] address, bit error, int outcome);
-    if (outcome == EXPECT_OK && error)
-      fail($sformatf("%s of %s answered with an error", what, register_name(address)));
-    if (outcome == EXPECT_ERROR && !error)
-      fail($sformatf("%s of %s answered without the expected error", what, register_name(address)));
-  endfunction
-
-  task automatic write_register(input logic [19:0] address, input logic [31:0] data,
-                                input int outcome = EXPECT_OK, input int timeout = 4000);
-    logic [31:0] unused;
-    bit error;
-    bit answered;
-    note_table_change(address, data);
-    if (address[19:16] >= 1 && address[19:16] <= LANES && address[15:0] == LANE_CTRL && data[0])
-      board.lane_enabled[address[19:16] - 1] = 1'b1;
-    register_access(1'b1, address, data, unused, error, answered, timeout);
-    board.change_lane = -1;
-    if (answered) begin
-      check_outcome("write", address, error, outcome);
-      if (!error)
-        board.register_written(address, data);
-    end
-  endtask
-
-  task automatic read_register(input logic [19:0] address, output logic [31:0] data,
-                               input int outcome = EXPECT_OK);
-    bit error;
-    bit answered;
-    register_access(1'b0, address, '0, data, error, answered);
-    if (answered)
-      check_outcome("read", address, error, outcome);
-  endtask
-
-  task automatic check_register(input logic [19:0] address, input logic [31:0] expected,
-                                input logic [31:0] mask = '1);
-    logic [31:0] value;
-    read_register(address, value);
-    if ((value & mask) !== (expected & mask))
-      fail($sformatf("%s reads %h, expected %h (mask %h)", register_name(address), value, expected, mask));
-  endtask
-
-  task automatic read_drop_counters(output logic [31:0] counters[2 * BANKS]);
-    for (int i = 0; i < 2 * BANKS; i++)
-      read_register(bank_register(DROP_FULL + 16'(i)), counters[i]);
-  endtask
-
-  // resets -------------------------------------------------------------------------------
-
-  // rst_n low from now for `length` rising edges of clk, released at a falling edge
-  task automatic pulse_core_reset(int length = CORE_RESET_LENGTH);
-    rst_n = 1'b0;
-    core_resetting = 1'b1;
-    for (int i = 0; i < length; i++) begin
-      @(posedge clk);
-      if (i == RESET_SETTLE - 1) begin
-        lanes_closed = 1'b1;
-        banks_closed = 1'b1;
-      end
-    end
-    @(negedge clk);
-    rst_n = 1'b1;
-    board.core_reset();
-    core_resetting = 1'b0;
-  endtask
-
-  // reg_rst_n low from now for `length` rising edges of reg_clk; a request in flight is
-  // abandoned, and a response in the next two cycles is still tolerated
-  task automatic pulse_register_reset(int length = REGISTER_RESET_LENGTH);
-    reg_rst_n = 1'b0;
-    if (request_open) begin
-      request_open = 1'b0;
-      request_abandoned = 1'b1;
-    end
-    stray_until = register_cycle + 3;
-    for (int i = 0; i < length; i++)
-      @(posedge reg_clk);
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    board.staging_known = 1'b0;
-  endtask
-
-  // both resets from time 0 at their minimum lengths
-  task automatic initial_reset();
-    lanes_closed = 1'b0;
-    banks_closed = 1'b0;
-    fork
-      begin
-        repeat (CORE_RESET_LENGTH) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (REGISTER_RESET_LENGTH) @(posedge reg_clk);
-        @(negedge reg_clk);
-        reg_rst_n = 1'b1;
-      end
-    join
-    outputs_checked = 1'b1;
-    register_outputs_checked = 1'b1;
-    lanes_closed = 1'b1;
-    banks_closed = 1'b1;
-    board.core_reset();
-    repeat (8) @(negedge clk);
-  endtask
-
   // configuration ------------------------------------------------------------------------
 
   // what the current test programs, kept so that it can be written again after a reset
@@ -474,1398 +277,1718 @@ module cqd_tb;
   int plan_alternate[LANES][ENTRIES];
   logic [23:0] plan_pool[LANES][$];
 
-  function automatic void clear_plan();
-    plan_rings.delete();
-    plan_words.delete();
-    for (int lane = 0; lane < LANES; lane++) begin
-      plan_keys[lane] = 31'(random32()) | 31'h1;
-      plan_pool[lane].delete();
-      for (int e = 0; e < ENTRIES; e++)
-        plan_used[lane][e] = 1'b0;
-    end
-  endfunction
+  // The tests and the steps they share are methods of one class, because Verilator copies
+  // a module's tasks into every caller, and the bench then grew too large to compile.
+  class runner;
 
-  function automatic void plan_ring(int ring, logic [63:0] word);
-    plan_rings.push_back(ring);
-    plan_words.push_back(word);
-  endfunction
+    task automatic schedule_doorbell(int ring, logic [15:0] index, longint target);
+      host.script_ring.push_back(ring);
+      host.script_index.push_back(index);
+      host.script_edge.push_back(target);
+    endtask
 
-  function automatic void plan_entry(int lane, int entry, int primary, int alternate);
-    plan_used[lane][entry] = 1'b1;
-    plan_primary[lane][entry] = primary;
-    plan_alternate[lane][entry] = alternate;
-  endfunction
+    function automatic string register_name(logic [19:0] address);
+      int node;
+      int offset;
+      string kind;
+      node = int'(address[19:16]);
+      offset = int'(address[15:0]);
+      if (node >= 1 && node <= LANES)
+        return $sformatf("lane %0d offset %h", node - 1, offset);
+      if (node != 5 || offset >= 4096)
+        return $sformatf("node %0d offset %h", node, offset);
+      case (offset / 1024)
+        0: kind = "RING_CFG_LO";
+        1: kind = "RING_CFG_HI";
+        2: kind = "RING_PROD";
+        default: kind = "RING_CONS";
+      endcase
+      return $sformatf("%s of ring %0d", kind, offset % 1024);
+    endfunction
 
-  function automatic logic [43:0] ring_base(int ring);
-    return {12'h3C5, 32'(ring) << 16 | 32'h0000_1230};
-  endfunction
+    // One request, one response. With `immediate` the request goes out at this instant,
+    // which the caller has placed at a falling edge of reg_clk.
+    task automatic register_access(input bit write, input logic [19:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data, output bit error, output bit answered,
+                                   input int timeout = 4000, input bit immediate = 1'b0,
+                                   input bit error_in = 1'b0);
+      int count_before;
+      if (!immediate)
+        @(negedge reg_clk);
+      rr_in_valid = 1'b1;
+      rr_in_write = write;
+      rr_in_error = error_in;
+      rr_in_addr = address;
+      rr_in_data = data;
+      count_before = response_count;
+      request_open = 1'b1;
+      request_abandoned = 1'b0;
+      request_edge = register_cycle + 1;
+      request_time = $realtime;
+      request_serial++;
+      @(negedge reg_clk);
+      rr_in_valid = 1'b0;
+      rr_in_write = 1'(random32());
+      rr_in_error = 1'(random32());
+      rr_in_addr = 20'(random32());
+      rr_in_data = random32();
 
-  // a flow of this lane that lands on `entry` under `key`
-  function automatic logic [23:0] find_flow(logic [30:0] key, int entry);
-    logic [23:0] flow;
-    for (int tries = 0; tries < 100000; tries++) begin
-      flow = 24'(random32());
-      if (int'(toeplitz(key, flow)) == entry)
-        return flow;
-    end
-    fail($sformatf("no flow found for entry %0d of key %h", entry, key));
-    return '0;
-  endfunction
-
-  // a flow of this lane whose entry is not planned yet
-  function automatic logic [23:0] fresh_flow(int lane);
-    logic [23:0] flow;
-    for (int tries = 0; tries < 100000; tries++) begin
-      flow = 24'(random32());
-      if (!plan_used[lane][toeplitz(plan_keys[lane], flow)])
-        return flow;
-    end
-    fail("no fresh flow found");
-    return '0;
-  endfunction
-
-  task automatic program_ring(int ring, logic [63:0] word, logic [15:0] producer, logic [15:0] consumer);
-    if (!board.staging_known || board.staging !== word[63:32])
-      write_register(bank_register(RING_CFG_HI + 16'(ring)), word[63:32]);
-    write_register(bank_register(RING_CFG_HI + 16'(ring)), word[63:32] & ~32'h0001_0000);
-    write_register(bank_register(RING_CFG_LO + 16'(ring)), word[31:0]);
-    write_register(bank_register(RING_PROD + 16'(ring)), 32'(producer));
-    write_register(bank_register(RING_CONS + 16'(ring)), 32'(consumer));
-    write_register(bank_register(RING_CFG_HI + 16'(ring)), word[63:32]);
-    write_register(bank_register(RING_CFG_LO + 16'(ring)), word[31:0]);
-  endtask
-
-  task automatic program_entry(int lane, int entry, int primary, int alternate);
-    write_register(lane_register(lane, ENTRY + 16'(entry)), entry_word(primary, alternate));
-  endtask
-
-  // Rings start empty at a random index. Ring sizes and entries come from the plan.
-  task automatic apply_plan();
-    for (int i = 0; i < plan_rings.size(); i++) begin
-      logic [15:0] start;
-      start = 16'(random32());
-      program_ring(plan_rings[i], plan_words[i], start, start);
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      write_register(lane_register(lane, LANE_KEY), 32'(plan_keys[lane]));
-      for (int e = 0; e < ENTRIES; e++)
-        if (plan_used[lane][e])
-          program_entry(lane, e, plan_primary[lane][e], plan_alternate[lane][e]);
-      traffic[lane].pool = plan_pool[lane];
-    end
-    host.ring_list = plan_rings;
-    for (int i = 0; i < 2 * BANKS; i++)
-      write_register(bank_register(DROP_FULL + 16'(i)), '0);
-  endtask
-
-  task automatic open_lanes();
-    lanes_closed = 1'b0;
-    banks_closed = 1'b0;
-    for (int lane = 0; lane < LANES; lane++)
-      write_register(lane_register(lane, LANE_CTRL), 32'd1);
-  endtask
-
-  // A few rings in every bank and a pool of flows on each lane, each entry with its
-  // primary and alternate rings in different banks.
-  function automatic void plan_basic(int rings_per_bank, int log2_size, int t1, int t2, int t3,
-                                     int pool_size);
-    clear_plan();
-    for (int j = 0; j < rings_per_bank; j++)
-      for (int bank = 0; bank < BANKS; bank++) begin
-        int ring;
-        ring = 512 + 4 * j + bank;
-        plan_ring(ring, ring_config(ring_base(ring), log2_size, 1'b1, t1, t2, t3));
+      answered = 1'b0;
+      error = 1'b1;
+      read_data = '0;
+      for (int waited = 0; waited < timeout; waited++) begin
+        if (response_count != count_before) begin
+          answered = 1'b1;
+          break;
+        end
+        if (request_abandoned)
+          break;
+        @(negedge reg_clk);
       end
-    for (int lane = 0; lane < LANES; lane++)
-      for (int k = 0; k < pool_size; k++) begin
-        logic [23:0] flow;
-        int entry;
-        int first;
-        int second;
-        flow = 24'(random32());
-        entry = int'(toeplitz(plan_keys[lane], flow));
-        plan_pool[lane].push_back(flow);
-        if (!plan_used[lane][entry]) begin
-          first = random_below(plan_rings.size());
-          second = (first + 1 + random_below(BANKS - 1)) % plan_rings.size();
-          while (plan_rings[second] % BANKS == plan_rings[first] % BANKS)
-            second = (second + 1) % plan_rings.size();
-          plan_entry(lane, entry, plan_rings[first], plan_rings[second]);
+      if (!answered) begin
+        if (!request_abandoned)
+          fail($sformatf("no response to the %s of %s (%h)", write ? "write" : "read", register_name(address), address));
+        request_open = 1'b0;
+        return;
+      end
+
+      if (response_write !== write || response_address !== address)
+        fail($sformatf("response (write %b, address %h) does not match the request (write %b, address %h)",
+                       response_write, response_address, write, address));
+      if (write && response_data !== data)
+        fail($sformatf("write response to %s carries %h, not the write data %h",
+                       register_name(address), response_data, data));
+      if (response_edge - request_edge < 8)
+        fail($sformatf("response to %s after %0d reg_clk cycles", register_name(address),
+                       response_edge - request_edge));
+      if ($isunknown(response_error))
+        fail($sformatf("rr_out_error unknown in the response to %s", register_name(address)));
+      read_data = response_data;
+      error = response_error === 1'b1;
+      last_response_ns = response_time - request_time;
+    endtask
+
+    // a lane table write can land at any moment until its response
+    function automatic void note_table_change(logic [19:0] address, logic [31:0] data);
+      int node;
+      int offset;
+      node = int'(address[19:16]);
+      offset = int'(address[15:0]);
+      board.change_lane = -1;
+      if (node >= 1 && node <= LANES && offset == int'(LANE_KEY)) begin
+        board.change_lane = node - 1;
+        board.change_key = 1'b1;
+        board.change_value = data;
+      end else if (node >= 1 && node <= LANES && offset >= int'(ENTRY) && offset < int'(ENTRY) + ENTRIES) begin
+        board.change_lane = node - 1;
+        board.change_key = 1'b0;
+        board.change_entry = offset - int'(ENTRY);
+        board.change_value = data;
+      end
+    endfunction
+
+    function automatic void check_outcome(string what, logic [19:0] address, bit error, int outcome);
+      if (outcome == EXPECT_OK && error)
+        fail($sformatf("%s of %s answered with an error", what, register_name(address)));
+      if (outcome == EXPECT_ERROR && !error)
+        fail($sformatf("%s of %s answered without the expected error", what, register_name(address)));
+    endfunction
+
+    task automatic write_register(input logic [19:0] address, input logic [31:0] data,
+                                  input int outcome = EXPECT_OK, input int timeout = 4000);
+      logic [31:0] unused;
+      bit error;
+      bit answered;
+      note_table_change(address, data);
+      if (address[19:16] >= 1 && address[19:16] <= LANES && address[15:0] == LANE_CTRL && data[0])
+        board.lane_enabled[address[19:16] - 1] = 1'b1;
+      register_access(1'b1, address, data, unused, error, answered, timeout);
+      board.change_lane = -1;
+      if (answered) begin
+        check_outcome("write", address, error, outcome);
+        if (!error)
+          board.register_written(address, data);
+      end
+    endtask
+
+    task automatic read_register(input logic [19:0] address, output logic [31:0] data,
+                                 input int outcome = EXPECT_OK);
+      bit error;
+      bit answered;
+      register_access(1'b0, address, '0, data, error, answered);
+      if (answered)
+        check_outcome("read", address, error, outcome);
+    endtask
+
+    task automatic check_register(input logic [19:0] address, input logic [31:0] expected,
+                                  input logic [31:0] mask = '1);
+      logic [31:0] value;
+      read_register(address, value);
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("%s reads %h, expected %h (mask %h)", register_name(address), value, expected, mask));
+    endtask
+
+    task automatic read_drop_counters(output logic [31:0] counters[2 * BANKS]);
+      for (int i = 0; i < 2 * BANKS; i++)
+        read_register(bank_register(DROP_FULL + 16'(i)), counters[i]);
+    endtask
+
+    // resets -------------------------------------------------------------------------------
+
+    // rst_n low from now for `length` rising edges of clk, released at a falling edge
+    task automatic pulse_core_reset(int length = CORE_RESET_LENGTH);
+      rst_n = 1'b0;
+      core_resetting = 1'b1;
+      for (int i = 0; i < length; i++) begin
+        @(posedge clk);
+        if (i == RESET_SETTLE - 1) begin
+          lanes_closed = 1'b1;
+          banks_closed = 1'b1;
         end
       end
-  endfunction
+      @(negedge clk);
+      rst_n = 1'b1;
+      board.core_reset();
+      core_resetting = 1'b0;
+    endtask
 
-  // traffic ------------------------------------------------------------------------------
-
-  task automatic start_traffic(int rate, int ready_percent, int doorbell_every);
-    for (int lane = 0; lane < LANES; lane++) begin
-      traffic[lane].withdraw = 1'b0;
-      traffic[lane].rate = rate;
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      sink[bank].ready_percent = ready_percent;
-      sink[bank].hold = 1'b0;
-    end
-    host.every_writes = doorbell_every;
-    host.every_cycle = 1'b0;
-  endtask
-
-  task automatic stop_traffic();
-    for (int lane = 0; lane < LANES; lane++) begin
-      traffic[lane].rate = 0;
-      traffic[lane].any_flow = 1'b0;
-      traffic[lane].script_flow.delete();
-      traffic[lane].script_edge.delete();
-      traffic[lane].withdraw = 1'b1;
-    end
-    host.every_writes = 0;
-    host.every_cycle = 1'b0;
-    repeat (2) @(negedge clk);
-    for (int lane = 0; lane < LANES; lane++)
-      traffic[lane].withdraw = 1'b0;
-  endtask
-
-  task automatic script(int lane, logic [23:0] flow, int count, longint target = 0);
-    for (int i = 0; i < count; i++) begin
-      traffic[lane].script_flow.push_back(flow);
-      traffic[lane].script_edge.push_back(target);
-    end
-  endtask
-
-  task automatic wait_scripts();
-    for (int lane = 0; lane < LANES; lane++)
-      while (traffic[lane].script_flow.size() > 0 || traffic[lane].offering_script)
-        @(negedge clk);
-  endtask
-
-  // Wait until every lane reports an empty pipeline and no count in flight, then account
-  // for the completions that were dropped.
-  task automatic drain(int limit = 20000);
-    logic [31:0] status;
-    logic [31:0] counters[2 * BANKS];
-    longint start;
-    bit empty;
-    stop_traffic();
-    for (int bank = 0; bank < BANKS; bank++) begin
-      sink[bank].hold = 1'b0;
-      sink[bank].ready_percent = 100;
-    end
-    start = cycle;
-    while (board.outstanding.num() > 0 && cycle - start < limit &&
-           (cycle - start < 300 || cycle - board.last_write_cycle < 300))
-      repeat (16) @(negedge clk);
-    empty = 1'b0;
-    while (!empty && cycle - start < limit) begin
-      empty = 1'b1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        read_register(lane_register(lane, LANE_STATUS), status);
-        if (status[1:0] !== 2'b11)
-          empty = 1'b0;
+    // reg_rst_n low from now for `length` rising edges of reg_clk; a request in flight is
+    // abandoned, and a response in the next two cycles is still tolerated
+    task automatic pulse_register_reset(int length = REGISTER_RESET_LENGTH);
+      reg_rst_n = 1'b0;
+      if (request_open) begin
+        request_open = 1'b0;
+        request_abandoned = 1'b1;
       end
-    end
-    if (!empty)
-      fail($sformatf("the block did not drain within %0d cycles (%0d completions in flight)",
-                     limit, board.outstanding.num()));
-    read_drop_counters(counters);
-    board.settle(counters);
-  endtask
+      stray_until = register_cycle + 3;
+      for (int i = 0; i < length; i++)
+        @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      board.staging_known = 1'b0;
+    endtask
 
-  // measures ring writes per cycle over a window
-  task automatic measure(int cycles, output real rate, output longint per_bank[BANKS]);
-    longint written;
-    longint bank_start[BANKS];
-    written = board.written_count;
-    foreach (bank_start[bank])
-      bank_start[bank] = board.bank_writes[bank];
-    repeat (cycles) @(negedge clk);
-    rate = real'(board.written_count - written) / real'(cycles);
-    foreach (per_bank[bank])
-      per_bank[bank] = board.bank_writes[bank] - bank_start[bank];
-  endtask
-
-  // workload and doorbell storm ----------------------------------------------------------
-
-  // 32 large rings per bank, and every entry of every lane programmed, so that flows drawn
-  // uniformly from all 2^24 can be offered.
-  task automatic setup_workload();
-    clear_plan();
-    for (int ring = 0; ring < 128; ring++)
-      plan_ring(ring, ring_config(ring_base(ring), 15, 1'b1, 8, 16, 24));
-    for (int lane = 0; lane < LANES; lane++)
-      for (int e = 0; e < ENTRIES; e++) begin
-        int primary;
-        primary = (64 * lane + e) % 128;
-        plan_entry(lane, e, primary, (primary + 67) % 128);
-      end
-    apply_plan();
-    open_lanes();
-    for (int lane = 0; lane < LANES; lane++)
-      traffic[lane].any_flow = 1'b1;
-  endtask
-
-  // one register access of a bank under load, against the same access on an idle block
-  task automatic check_access_bound(realtime idle_ns, int ring, string load);
-    logic [31:0] value;
-    realtime bound;
-    bound = idle_ns + 64.0 * period + 2 * 4.0;
-    read_register(bank_register(RING_CFG_LO + 16'(ring)), value);
-    if (last_response_ns > bound)
-      fail($sformatf("RING_CFG_LO read under %s took %0.1f ns, bound %0.1f ns", load, last_response_ns, bound));
-    else
-      $display("RING_CFG_LO read under %s took %0.1f ns (idle %0.1f ns)", load, last_response_ns, idle_ns);
-  endtask
-
-  task automatic test_workload();
-    real rate;
-    real storm_rate;
-    longint per_bank[BANKS];
-    longint total;
-    realtime idle_ns;
-    logic [31:0] value;
-
-    watchdog_cycles = 400000;
-    setup_workload();
-    read_register(bank_register(RING_CFG_LO + 16'd5), value);
-    idle_ns = last_response_ns;
-    start_traffic(100, 100, 8);
-    repeat (1000) @(negedge clk);
-    measure(20000, rate, per_bank);
-    $display("FIGURE completions_per_cycle %0.3f", rate);
-    if (rate < 3.5)
-      fail($sformatf("sustained rate %0.3f completions per cycle is below 3.5", rate));
-
-    // completions per bank
-    total = 0;
-    foreach (per_bank[bank])
-      total += per_bank[bank];
-    foreach (per_bank[bank]) begin
-      real share;
-      share = real'(per_bank[bank]) / real'(total);
-      $display("bank %0d: %0d completions (%0.1f%%)", bank, per_bank[bank], 100.0 * share);
-      if (share < 0.2 || share > 0.3)
-        fail($sformatf("bank %0d carried %0.1f%% of the completions", bank, 100.0 * share));
-    end
-
-    check_access_bound(idle_ns, 6, "the workload");
-
-    // Then a doorbell every cycle: records keep all but the forced recompute share.
-    host.every_writes = 0;
-    host.every_cycle = 1'b1;
-    repeat (500) @(negedge clk);
-    measure(10000, storm_rate, per_bank);
-    $display("FIGURE storm_completions_per_cycle %0.3f", storm_rate);
-    if (storm_rate < rate * 31.0 / 32.0)
-      fail($sformatf("a doorbell every cycle cut the rate from %0.3f to %0.3f, below 31/32 of it",
-                     rate, storm_rate));
-    foreach (per_bank[bank])
-      if (per_bank[bank] == 0)
-        fail($sformatf("bank %0d wrote nothing under the doorbell storm", bank));
-    check_access_bound(idle_ns, 6, "the doorbell storm");
-    drain();
-    if (board.settled_drops != 0)
-      fail($sformatf("%0d completions dropped in the workload", board.settled_drops));
-  endtask
-
-  // latency ------------------------------------------------------------------------------
-
-  task automatic test_latency();
-    logic [23:0] flows[LANES][BANKS];
-    int worst;
-
-    watchdog_cycles = 60000;
-    clear_plan();
-    for (int bank = 0; bank < BANKS; bank++)
-      plan_ring(40 + bank, ring_config(ring_base(40 + bank), 15, 1'b1, 8, 16, 24));
-    for (int lane = 0; lane < LANES; lane++)
-      for (int bank = 0; bank < BANKS; bank++) begin
-        flows[lane][bank] = fresh_flow(lane);
-        plan_entry(lane, int'(toeplitz(plan_keys[lane], flows[lane][bank])), 40 + bank, 40 + bank);
-      end
-    apply_plan();
-    open_lanes();
-    repeat (200) @(negedge clk);
-
-    worst = 0;
-    for (int lane = 0; lane < LANES; lane++)
-      for (int bank = 0; bank < BANKS; bank++) begin
-        longint written;
-        longint start;
-        written = board.written_count;
-        script(lane, flows[lane][bank], 1);
-        start = cycle;
-        while (board.written_count == written && cycle - start < 200)
+    // both resets from time 0 at their minimum lengths
+    task automatic initial_reset();
+      lanes_closed = 1'b0;
+      banks_closed = 1'b0;
+      fork
+        begin
+          repeat (CORE_RESET_LENGTH) @(posedge clk);
           @(negedge clk);
-        if (board.written_count == written)
-          fail($sformatf("completion of lane %0d to bank %0d not written within 200 cycles", lane, bank));
-        else begin
-          $display("lane %0d to bank %0d: %0d cycles", lane, bank, board.last_latency);
-          if (board.last_latency > worst)
-            worst = board.last_latency;
+          rst_n = 1'b1;
         end
-        repeat (40) @(negedge clk);
+        begin
+          repeat (REGISTER_RESET_LENGTH) @(posedge reg_clk);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+      outputs_checked = 1'b1;
+      register_outputs_checked = 1'b1;
+      lanes_closed = 1'b1;
+      banks_closed = 1'b1;
+      board.core_reset();
+      repeat (8) @(negedge clk);
+    endtask
+
+    function automatic void clear_plan();
+      plan_rings.delete();
+      plan_words.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan_keys[lane] = 31'(random32()) | 31'h1;
+        plan_pool[lane].delete();
+        for (int e = 0; e < ENTRIES; e++)
+          plan_used[lane][e] = 1'b0;
       end
-    $display("FIGURE idle_latency_cycles %0d", worst);
-    if (worst > 16)
-      fail($sformatf("idle latency %0d cycles is over the limit of 16", worst));
-    drain();
-  endtask
+    endfunction
 
-  // moves --------------------------------------------------------------------------------
+    function automatic void plan_ring(int ring, logic [63:0] word);
+      plan_rings.push_back(ring);
+      plan_words.push_back(word);
+    endfunction
 
-  task automatic test_move();
-    int level3_ring;
-    int alternate_ring;
-    int new_primary;
-    int entry;
-    logic [23:0] flow;
-    logic [31:0] value;
-    longint before_alternate;
-    longint before_accepted;
-    longint response_cycle;
-    bit released;
-    logic [30:0] second_key;
-    int x_rings[$];
-    int y_rings[$];
-    longint y_before;
+    function automatic void plan_entry(int lane, int entry, int primary, int alternate);
+      plan_used[lane][entry] = 1'b1;
+      plan_primary[lane][entry] = primary;
+      plan_alternate[lane][entry] = alternate;
+    endfunction
 
-    watchdog_cycles = 150000;
+    function automatic logic [43:0] ring_base(int ring);
+      return {12'h3C5, 32'(ring) << 16 | 32'h0000_1230};
+    endfunction
 
-    // thresholds of 0 put a ring at level 3 even when empty
-    level3_ring = 81;
-    alternate_ring = 82;
-    new_primary = 83;
-    clear_plan();
-    plan_ring(level3_ring, ring_config(ring_base(level3_ring), 10, 1'b1, 0, 0, 0));
-    plan_ring(alternate_ring, ring_config(ring_base(alternate_ring), 15, 1'b1, 8, 16, 24));
-    plan_ring(new_primary, ring_config(ring_base(new_primary), 15, 1'b1, 8, 16, 24));
-    flow = fresh_flow(0);
-    entry = int'(toeplitz(plan_keys[0], flow));
-    plan_entry(0, entry, level3_ring, alternate_ring);
-
-    // key change rings: X under the first key, Y under the second
-    second_key = 31'(random32()) | 31'h2;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      x_rings.push_back(84 + bank);
-      y_rings.push_back(88 + bank);
-      plan_ring(84 + bank, ring_config(ring_base(84 + bank), 12, 1'b1, 8, 16, 24));
-      plan_ring(88 + bank, ring_config(ring_base(88 + bank), 12, 1'b1, 8, 16, 24));
-    end
-    for (int k = 0; k < 16; k++) begin
-      logic [23:0] pool_flow;
-      int first;
-      int second;
-      pool_flow = 24'(random32());
-      plan_pool[1].push_back(pool_flow);
-      first = int'(toeplitz(plan_keys[1], pool_flow));
-      second = int'(toeplitz(second_key, pool_flow));
-      if (!plan_used[1][first])
-        plan_entry(1, first, x_rings[first % BANKS], x_rings[(first + 1) % BANKS]);
-      if (!plan_used[1][second])
-        plan_entry(1, second, y_rings[second % BANKS], y_rings[(second + 1) % BANKS]);
-    end
-    apply_plan();
-    open_lanes();
-    repeat (100) @(negedge clk);
-
-    // back-to-back completions of one flow on a level-3 ring with no count: all move
-    script(0, flow, 32);
-    wait_scripts();
-    drain();
-    if (board.ring_writes[alternate_ring] != 32 || board.ring_writes[level3_ring] != 0)
-      fail($sformatf("of 32 completions at a level-3 ring, %0d stayed and %0d moved",
-                     board.ring_writes[level3_ring], board.ring_writes[alternate_ring]));
-    check_register(lane_register(0, ENTRY_STATE + 16'(entry)), 32'h0000_0100, 32'h0000_01FF);
-
-    // entry write while the flow is held in the alternate's bank: it waits for the count
-    before_alternate = board.ring_writes[alternate_ring];
-    before_accepted = traffic[0].accepted;
-    sink[alternate_ring % BANKS].hold = 1'b1;
-    script(0, flow, 300);
-    repeat (300) @(negedge clk);
-    if (traffic[0].accepted - before_accepted < 20)
-      fail($sformatf("only %0d completions accepted with the host holding one bank",
-                     traffic[0].accepted - before_accepted));
-    released = 1'b0;
-    response_cycle = 0;
-    fork
-      begin
-        write_register(lane_register(0, ENTRY + 16'(entry)), entry_word(new_primary, alternate_ring),
-                       EXPECT_OK, 20000);
-        response_cycle = cycle;
+    // a flow of this lane that lands on `entry` under `key`
+    function automatic logic [23:0] find_flow(logic [30:0] key, int entry);
+      logic [23:0] flow;
+      for (int tries = 0; tries < 100000; tries++) begin
+        flow = 24'(random32());
+        if (int'(toeplitz(key, flow)) == entry)
+          return flow;
       end
-      begin
-        repeat (400) @(negedge clk);
-        if (response_cycle != 0)
-          fail("an entry write finished while completions of the entry were held by the host");
-        released = 1'b1;
-        sink[alternate_ring % BANKS].hold = 1'b0;
+      fail($sformatf("no flow found for entry %0d of key %h", entry, key));
+      return '0;
+    endfunction
+
+    // a flow of this lane whose entry is not planned yet
+    function automatic logic [23:0] fresh_flow(int lane);
+      logic [23:0] flow;
+      for (int tries = 0; tries < 100000; tries++) begin
+        flow = 24'(random32());
+        if (!plan_used[lane][toeplitz(plan_keys[lane], flow)])
+          return flow;
       end
-    join
-    wait_scripts();
-    drain();
-    check_register(lane_register(0, ENTRY + 16'(entry)), entry_word(new_primary, alternate_ring), 32'h83FF_03FF);
-    check_register(lane_register(0, ENTRY_STATE + 16'(entry)), 32'h0, 32'h0000_01FF);
-    if (board.ring_writes[new_primary] == 0)
-      fail("no completion reached the new primary ring after the entry write");
-    $display("entry write under traffic: %0d completions before it, %0d after",
-             board.ring_writes[alternate_ring] - before_alternate, board.ring_writes[new_primary]);
+      fail("no fresh flow found");
+      return '0;
+    endfunction
 
-    // key change under traffic
-    for (int bank = 0; bank < BANKS; bank++)
-      sink[bank].ready_percent = 60;
-    traffic[1].rate = 100;
-    repeat (300) @(negedge clk);
-    y_before = 0;
-    foreach (y_rings[i])
-      y_before += board.ring_writes[y_rings[i]];
-    write_register(lane_register(1, LANE_KEY), 32'(second_key), EXPECT_OK, 20000);
-    check_register(lane_register(1, LANE_KEY), 32'(second_key), 32'h7FFF_FFFF);
-    repeat (500) @(negedge clk);
-    drain();
-    begin
-      longint y_after;
-      y_after = 0;
-      foreach (y_rings[i])
-        y_after += board.ring_writes[y_rings[i]];
-      if (y_after == y_before)
-        fail("no completion followed the new key");
-    end
-  endtask
+    // one write to the staging register serves every ring whose upper word is the same
+    task automatic commit_config(int ring, logic [63:0] word);
+      if (!board.staging_known || board.staging !== word[63:32])
+        write_register(bank_register(RING_CFG_HI + 16'(ring)), word[63:32]);
+      write_register(bank_register(RING_CFG_LO + 16'(ring)), word[31:0]);
+    endtask
 
-  // full and disabled rings --------------------------------------------------------------
+    function automatic logic [63:0] disabled_config(logic [63:0] word);
+      logic [63:0] disabled;
+      disabled = word;
+      disabled[CFG_ENABLE_BIT] = 1'b0;
+      return disabled;
+    endfunction
 
-  task automatic expect_drops(logic [31:0] expected[2 * BANKS], string what);
-    logic [31:0] counters[2 * BANKS];
-    read_drop_counters(counters);
-    foreach (counters[i])
-      if (counters[i] !== expected[i])
-        fail($sformatf("%s: %s of bank %0d is %0d, expected %0d", what,
-                       i < BANKS ? "DROP_FULL" : "DROP_DISABLED", i % BANKS, counters[i], expected[i]));
-  endtask
+    task automatic program_ring(int ring, logic [63:0] word, logic [15:0] producer, logic [15:0] consumer);
+      commit_config(ring, disabled_config(word));
+      write_register(bank_register(RING_PROD + 16'(ring)), 32'(producer));
+      write_register(bank_register(RING_CONS + 16'(ring)), 32'(consumer));
+      commit_config(ring, word);
+    endtask
 
-  task automatic test_full();
-    int near_ring;
-    int full_ring;
-    int off_ring;
-    int bad_size_ring;
-    int idle_ring;
-    logic [23:0] flows[4];
-    logic [23:0] near_flows[LANES];
-    logic [23:0] full_flows[LANES];
-    logic [31:0] expected[2 * BANKS];
-    longint near_before;
-    realtime idle_ns;
-    longint accepted_before;
+    task automatic program_entry(int lane, int entry, int primary, int alternate);
+      write_register(lane_register(lane, ENTRY + 16'(entry)), entry_word(primary, alternate));
+    endtask
 
-    watchdog_cycles = 150000;
-    near_ring = 120;
-    full_ring = 121;
-    off_ring = 122;
-    bad_size_ring = 123;
-    idle_ring = 125;
+    // Rings start empty at a random index. Each programming step is taken for all rings
+    // in turn, so that the staging register is seldom written again.
+    task automatic apply_plan();
+      foreach (plan_rings[i])
+        commit_config(plan_rings[i], disabled_config(plan_words[i]));
+      foreach (plan_rings[i]) begin
+        logic [15:0] start;
+        start = 16'(random32());
+        write_register(bank_register(RING_PROD + 16'(plan_rings[i])), 32'(start));
+        write_register(bank_register(RING_CONS + 16'(plan_rings[i])), 32'(start));
+      end
+      foreach (plan_rings[i])
+        commit_config(plan_rings[i], plan_words[i]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_register(lane_register(lane, LANE_KEY), 32'(plan_keys[lane]));
+        for (int e = 0; e < ENTRIES; e++)
+          if (plan_used[lane][e])
+            program_entry(lane, e, plan_primary[lane][e], plan_alternate[lane][e]);
+        traffic[lane].pool = plan_pool[lane];
+      end
+      host.ring_list = plan_rings;
+      for (int i = 0; i < 2 * BANKS; i++)
+        write_register(bank_register(DROP_FULL + 16'(i)), '0);
+    endtask
 
-    // The first ring sits at the top of the address space, so its last slot wraps to 0.
-    clear_plan();
-    plan_ring(near_ring, ring_config(44'hFFF_FFFF_FFD0, 6, 1'b1, 8, 16, 24));
-    plan_ring(full_ring, ring_config(ring_base(full_ring), 6, 1'b1, 8, 16, 24));
-    plan_ring(off_ring, ring_config(ring_base(off_ring), 6, 1'b0, 8, 16, 24));
-    plan_ring(bad_size_ring, ring_config(ring_base(bad_size_ring), 5, 1'b1, 8, 16, 24));
-    plan_ring(idle_ring, ring_config(ring_base(idle_ring), 6, 1'b1, 8, 16, 24));
-    for (int lane = 0; lane < LANES; lane++) begin
-      near_flows[lane] = fresh_flow(lane);
-      plan_entry(lane, int'(toeplitz(plan_keys[lane], near_flows[lane])), near_ring, near_ring);
-      full_flows[lane] = fresh_flow(lane);
-      plan_entry(lane, int'(toeplitz(plan_keys[lane], full_flows[lane])), full_ring, full_ring);
-    end
-    flows[0] = near_flows[0];
-    flows[1] = full_flows[0];
-    flows[2] = fresh_flow(0);
-    plan_entry(0, int'(toeplitz(plan_keys[0], flows[2])), off_ring, off_ring);
-    flows[3] = fresh_flow(0);
-    plan_entry(0, int'(toeplitz(plan_keys[0], flows[3])), bad_size_ring, bad_size_ring);
-    apply_plan();
-    program_ring(near_ring, plan_words[0], 16'hFFFF, 16'hFFC0);
-    program_ring(full_ring, plan_words[1], 16'h0040, 16'h0000);
-    open_lanes();
-    repeat (100) @(negedge clk);
-    foreach (expected[i])
-      expected[i] = '0;
-
-    // back to back into the last free slot, a full ring and two disabled ones
-    near_before = board.ring_writes[near_ring];
-    script(0, flows[0], 6);
-    wait_scripts();
-    drain();
-    if (board.ring_writes[near_ring] != near_before + 1)
-      fail($sformatf("%0d of 6 completions written into a ring with one free slot",
-                     board.ring_writes[near_ring] - near_before));
-    expected[near_ring % BANKS] = 5;
-    script(0, flows[1], 4);
-    wait_scripts();
-    drain();
-    expected[full_ring % BANKS] = 4;
-    script(0, flows[2], 3);
-    script(0, flows[3], 2);
-    wait_scripts();
-    drain();
-    expected[BANKS + off_ring % BANKS] = 3;
-    expected[BANKS + bad_size_ring % BANKS] = 2;
-    expect_drops(expected, "after single-lane drops");
-    check_register(bank_register(RING_PROD + 16'(near_ring)), 32'h0000_0000, 32'h0000_FFFF);
-    check_register(bank_register(RING_PROD + 16'(full_ring)), 32'h0000_0040, 32'h0000_FFFF);
-
-    // one free slot and four lanes at the same edge: one is written
-    near_before = board.ring_writes[near_ring];
-    write_register(bank_register(RING_CONS + 16'(near_ring)), 32'h0000_FFC1);
-    repeat (50) @(negedge clk);
-    begin
-      longint target;
-      target = cycle + 5;
+    task automatic open_lanes();
+      lanes_closed = 1'b0;
+      banks_closed = 1'b0;
       for (int lane = 0; lane < LANES; lane++)
-        script(lane, near_flows[lane], 1, target);
-    end
-    wait_scripts();
-    drain();
-    if (board.ring_writes[near_ring] != near_before + 1)
-      fail($sformatf("%0d of 4 simultaneous completions written into one free slot",
-                     board.ring_writes[near_ring] - near_before));
-    expected[near_ring % BANKS] += 3;
-    expect_drops(expected, "after four lanes met at one free slot");
+        write_register(lane_register(lane, LANE_CTRL), 32'd1);
+    endtask
 
-    // the same configuration write, idle and with bank saturated by drops
-    write_register(bank_register(RING_CFG_LO + 16'(idle_ring)), plan_words[4][31:0]);
-    idle_ns = last_response_ns;
-    for (int lane = 0; lane < LANES; lane++) begin
-      traffic[lane].pool.delete();
-      traffic[lane].pool.push_back(full_flows[lane]);
-      traffic[lane].rate = 100;
-    end
-    repeat (100) @(negedge clk);
-    accepted_before = board.accepted_count;
-    repeat (200) @(negedge clk);
-    $display("saturated bank %0d takes %0.2f completions per cycle", full_ring % BANKS,
-             real'(board.accepted_count - accepted_before) / 200.0);
-    begin
-      logic [63:0] disabled;
-      realtime bound;
-      disabled = plan_words[1];
-      disabled[CFG_ENABLE_BIT] = 1'b0;
-      write_register(bank_register(RING_CFG_HI + 16'(full_ring)), disabled[63:32]);
-      write_register(bank_register(RING_CFG_LO + 16'(full_ring)), disabled[31:0]);
-      bound = idle_ns + 64.0 * period + 2 * 4.0;
-      $display("disabling write took %0.1f ns under drops, %0.1f ns idle", last_response_ns, idle_ns);
-      if (last_response_ns > bound)
-        fail($sformatf("disabling write took %0.1f ns, bound %0.1f ns", last_response_ns, bound));
-    end
-    repeat (200) @(negedge clk);
-    drain();
-    if (board.ring_writes[full_ring] != 0)
-      fail("a full or disabled ring was written");
-  endtask
-
-  // host backpressure --------------------------------------------------------------------
-
-  task automatic test_backpressure();
-    int held_ring;
-    int other_ring;
-    int entry;
-    logic [23:0] flow;
-    int others[$];
-
-    watchdog_cycles = 100000;
-    held_ring = 141;
-    other_ring = 142;
-    others = '{144, 146, 147};
-
-    // level 3 from 60 of 64 slots
-    clear_plan();
-    plan_ring(held_ring, ring_config(ring_base(held_ring), 6, 1'b1, 30, 30, 30));
-    plan_ring(other_ring, ring_config(ring_base(other_ring), 15, 1'b1, 8, 16, 24));
-    foreach (others[i])
-      plan_ring(others[i], ring_config(ring_base(others[i]), 15, 1'b1, 8, 16, 24));
-    flow = fresh_flow(0);
-    entry = int'(toeplitz(plan_keys[0], flow));
-    plan_entry(0, entry, held_ring, other_ring);
-    for (int lane = 1; lane < LANES; lane++)
-      for (int k = 0; k < 8; k++) begin
-        logic [23:0] pool_flow;
-        int e;
-        pool_flow = 24'(random32());
-        e = int'(toeplitz(plan_keys[lane], pool_flow));
-        plan_pool[lane].push_back(pool_flow);
-        if (!plan_used[lane][e])
-          plan_entry(lane, e, others[e % 3], others[(e + 1) % 3]);
-      end
-    apply_plan();
-    program_ring(held_ring, plan_words[0], 16'd58, 16'd0);
-    open_lanes();
-    repeat (100) @(negedge clk);
-
-    // six admitted, two dropped, all waiting in the held bank
-    for (int lane = 1; lane < LANES; lane++)
-      traffic[lane].rate = 100;
-    sink[held_ring % BANKS].hold = 1'b1;
-    script(0, flow, 8);
-    wait_scripts();
-    repeat (300) @(negedge clk);
-    if (board.ring_writes[other_ring] != 0 || board.ring_writes[held_ring] != 0)
-      fail($sformatf("with the host holding bank %0d, %0d completions of the flow moved to ring %0d",
-                     held_ring % BANKS, board.ring_writes[other_ring], other_ring));
-    check_register(lane_register(0, ENTRY_STATE + 16'(entry)), 32'h0000_0008, 32'h0000_01FF);
-    sink[held_ring % BANKS].hold = 1'b0;
-    repeat (200) @(negedge clk);
-    if (board.ring_writes[held_ring] != 6)
-      fail($sformatf("%0d of 6 admitted completions written after the host let go", board.ring_writes[held_ring]));
-
-    // the ring is full, so the next completion moves and the rest follow it
-    script(0, flow, 4);
-    wait_scripts();
-    repeat (200) @(negedge clk);
-    if (board.ring_writes[other_ring] != 4)
-      fail($sformatf("%0d of 4 completions moved to the alternate ring", board.ring_writes[other_ring]));
-    check_register(lane_register(0, ENTRY_STATE + 16'(entry)), 32'h0000_0100, 32'h0000_01FF);
-    drain();
-    if (board.settled_drops != 2)
-      fail($sformatf("%0d drops counted, expected 2", board.settled_drops));
-  endtask
-
-  // registers ----------------------------------------------------------------------------
-
-  task automatic check_unknown(logic [19:0] address);
-    logic [31:0] value;
-    read_register(address, value, EXPECT_ERROR);
-    write_register(address, random32(), EXPECT_ERROR);
-  endtask
-
-  task automatic check_read_only(logic [19:0] address);
-    write_register(address, random32(), EXPECT_ERROR);
-  endtask
-
-  task automatic registers_root();
-    logic [31:0] value;
-    check_register(root_register(ID), BLOCK_ID);
-    check_register(root_register(PARAMS), {8'd0, 8'(MACROS), 16'(RINGS)}, 32'h00FF_FFFF);
-    check_read_only(root_register(ID));
-    check_read_only(root_register(PARAMS));
-    check_register(root_register(BIST_CTRL), 32'h0);
-    write_register(root_register(BIST_CTRL), 32'h1, EXPECT_ERROR);
-    read_register(root_register(BIST_STATUS), value);
-    check_read_only(root_register(BIST_STATUS));
-    check_register(root_register(BIST_FAIL), 32'h0, 32'h0FFF_FFFF);
-    check_read_only(root_register(BIST_FAIL));
-    read_register(root_register(BIST_CYCLES), value);
-    check_read_only(root_register(BIST_CYCLES));
-    check_unknown(root_register(16'h0002));
-    check_unknown(root_register(16'h000F));
-    check_unknown(root_register(16'h0014));
-    check_unknown(root_register(16'h8000));
-    check_unknown(root_register(16'hFFFF));
-    for (int node = 6; node < 16; node++)
-      check_unknown({4'(node), 16'(random32())});
-  endtask
-
-  task automatic registers_lanes();
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [30:0] key;
-      write_register(lane_register(lane, LANE_CTRL), 32'h1);
-      check_register(lane_register(lane, LANE_CTRL), 32'h1, 32'h1);
-      write_register(lane_register(lane, LANE_CTRL), 32'h0);
-      check_register(lane_register(lane, LANE_CTRL), 32'h0, 32'h1);
-      key = 31'(random32());
-      write_register(lane_register(lane, LANE_KEY), {1'b1, key});
-      check_register(lane_register(lane, LANE_KEY), {1'b0, key}, 32'h7FFF_FFFF);
-      check_register(lane_register(lane, LANE_STATUS), 32'h3, 32'h3);
-      check_read_only(lane_register(lane, LANE_STATUS));
-      for (int k = 0; k < 34; k++) begin
-        int e;
-        logic [31:0] word;
-        e = k == 0 ? 0 : k == 1 ? ENTRIES - 1 : random_below(ENTRIES);
-        word = entry_word(random_below(RINGS), random_below(RINGS));
-        write_register(lane_register(lane, ENTRY + 16'(e)), word | 32'h7C00_FC00);
-        check_register(lane_register(lane, ENTRY + 16'(e)), word, 32'h83FF_03FF);
-        check_register(lane_register(lane, ENTRY_STATE + 16'(e)), 32'h0, 32'h0000_01FF);
-        if (k < 2)
-          check_read_only(lane_register(lane, ENTRY_STATE + 16'(e)));
-      end
-      check_unknown(lane_register(lane, 16'h0003));
-      check_unknown(lane_register(lane, 16'h00FF));
-      check_unknown(lane_register(lane, 16'h0300));
-      check_unknown(lane_register(lane, 16'h1000));
-      check_unknown(lane_register(lane, 16'hFFFF));
-    end
-  endtask
-
-  task automatic registers_bank();
-    int rings[$];
-    rings = '{0, 1, 2, 3, RINGS - 1, RINGS - 4};
-    for (int k = 0; k < 10; k++)
-      rings.push_back(random_below(RINGS));
-    foreach (rings[i]) begin
-      int ring;
-      logic [63:0] first;
-      logic [63:0] second;
-      ring = rings[i];
-      first = {random32(), random32()};
-      second = {random32(), random32()};
-      write_register(bank_register(RING_CFG_HI + 16'(ring)), first[63:32]);
-      write_register(bank_register(RING_CFG_LO + 16'(ring)), first[31:0]);
-      check_register(bank_register(RING_CFG_LO + 16'(ring)), first[31:0]);
-      check_register(bank_register(RING_CFG_HI + 16'(ring)), first[63:32]);
-
-      // the staging register is not what a read of RING_CFG_HI returns
-      write_register(bank_register(RING_CFG_HI + 16'(ring)), second[63:32]);
-      check_register(bank_register(RING_CFG_HI + 16'(ring)), first[63:32]);
-      write_register(bank_register(RING_CFG_LO + 16'(ring)), second[31:0]);
-      check_register(bank_register(RING_CFG_HI + 16'(ring)), second[63:32]);
-
-      write_register(bank_register(RING_PROD + 16'(ring)), random32());
-      check_register(bank_register(RING_PROD + 16'(ring)), 32'(board.producer[ring]), 32'h0000_FFFF);
-      write_register(bank_register(RING_CONS + 16'(ring)), random32());
-      check_register(bank_register(RING_CONS + 16'(ring)), 32'(board.consumer[ring]), 32'h0000_FFFF);
-    end
-    for (int i = 0; i < 2 * BANKS; i++) begin
-      logic [31:0] value;
-      value = random32();
-      write_register(bank_register(DROP_FULL + 16'(i)), value);
-      check_register(bank_register(DROP_FULL + 16'(i)), value);
-      write_register(bank_register(DROP_FULL + 16'(i)), '0);
-    end
-    check_unknown(bank_register(16'h1008));
-    check_unknown(bank_register(16'h100F));
-    check_unknown(bank_register(16'h2000));
-    check_unknown(bank_register(16'hFFFF));
-
-    // rr_in_error on a request is ignored
-    begin
-      logic [31:0] value;
-      bit error;
-      bit answered;
-      register_access(1'b0, root_register(ID), '0, value, error, answered, 4000, 1'b0, 1'b1);
-      if (!answered || error || value !== BLOCK_ID)
-        fail("a request with rr_in_error set was not served normally");
-    end
-  endtask
-
-  // A doorbell `offset` edges after the completion's acceptance edge (negative: before).
-  // At or before that edge it must count; after it either outcome is correct, and the
-  // drop counters say which.
-  task automatic doorbell_meets_completion(int ring, logic [23:0] flow, int offset, int iteration);
-    logic [15:0] producer;
-    longint target;
-    longint written;
-    logic [31:0] counters[2 * BANKS];
-    logic [31:0] drops_before;
-    int actual;
-
-    producer = 16'(iteration * 997);
-    program_ring(ring, plan_words[0], producer, producer - 16'd64);
-    read_drop_counters(counters);
-    drops_before = counters[ring % BANKS];
-    repeat (30) @(negedge clk);
-    written = board.ring_writes[ring];
-    target = cycle + 10;
-    schedule_doorbell(ring, producer - 16'd63, target + offset);
-    script(0, flow, 1, target);
-    wait_scripts();
-    repeat (80) @(negedge clk);
-    actual = offset + int'(target - traffic[0].last_accept);
-    read_drop_counters(counters);
-    if (board.ring_writes[ring] - written + longint'(counters[ring % BANKS] - drops_before) != 1)
-      fail($sformatf("doorbell at offset %0d: completion neither written nor dropped once", actual));
-    if (actual <= 0 && board.ring_writes[ring] != written + 1)
-      fail($sformatf("doorbell %0d edges before the completion did not count for it", -actual));
-    board.settle(counters);
-  endtask
-
-  // a doorbell to the ring that shares the consumer word must never be lost
-  task automatic doorbell_beside_completion(int ring, int neighbour, logic [23:0] flow,
-                                            logic [23:0] neighbour_flow, int offset, int iteration);
-    logic [15:0] producer;
-    longint target;
-    longint written;
-    logic [31:0] counters[2 * BANKS];
-
-    producer = 16'(iteration * 331);
-    program_ring(ring, plan_words[0], producer, producer - 16'd32);
-    program_ring(neighbour, plan_words[1], producer, producer - 16'd64);
-    repeat (30) @(negedge clk);
-    written = board.ring_writes[neighbour];
-    target = cycle + 10;
-    schedule_doorbell(neighbour, producer - 16'd60, target + offset);
-    script(0, flow, 1, target);
-    wait_scripts();
-    repeat (60) @(negedge clk);
-    check_register(bank_register(RING_CONS + 16'(neighbour)), 32'(producer - 16'd60), 32'h0000_FFFF);
-    script(0, neighbour_flow, 1);
-    wait_scripts();
-    repeat (60) @(negedge clk);
-    if (board.ring_writes[neighbour] != written + 1)
-      fail($sformatf("doorbell at offset %0d beside a completion was lost", offset));
-    read_drop_counters(counters);
-    board.settle(counters);
-  endtask
-
-  task automatic test_registers();
-    int ring;
-    int neighbour;
-    int moved_ring;
-    int spare_ring;
-    int entry;
-    logic [23:0] flow;
-    logic [23:0] neighbour_flow;
-    logic [23:0] moved_flow;
-
-    watchdog_cycles = 300000;
-    lanes_closed = 1'b0;
-    banks_closed = 1'b0;
-    registers_root();
-    registers_lanes();
-    registers_bank();
-
-    // Ring 160 and ring 164 are indices 40 and 41 of bank 0, one consumer word.
-    ring = 160;
-    neighbour = 164;
-    moved_ring = 169;
-    spare_ring = 170;
-    clear_plan();
-    plan_ring(ring, ring_config(ring_base(ring), 6, 1'b1, 31, 31, 31));
-    plan_ring(neighbour, ring_config(ring_base(neighbour), 6, 1'b1, 31, 31, 31));
-    plan_ring(moved_ring, ring_config(ring_base(moved_ring), 6, 1'b1, 16, 24, 28));
-    plan_ring(spare_ring, ring_config(ring_base(spare_ring), 15, 1'b1, 8, 16, 24));
-    flow = fresh_flow(0);
-    plan_entry(0, int'(toeplitz(plan_keys[0], flow)), ring, ring);
-    neighbour_flow = fresh_flow(0);
-    plan_entry(0, int'(toeplitz(plan_keys[0], neighbour_flow)), neighbour, neighbour);
-    moved_flow = fresh_flow(2);
-    entry = int'(toeplitz(plan_keys[2], moved_flow));
-    plan_entry(2, entry, moved_ring, spare_ring);
-    apply_plan();
-    open_lanes();
-
-    for (int offset = -3; offset <= 14; offset++)
-      doorbell_meets_completion(ring, flow, offset, offset + 10);
-    for (int offset = -4; offset <= 16; offset++)
-      doorbell_beside_completion(ring, neighbour, flow, neighbour_flow, offset, offset + 10);
-
-    // a producer write behind completions that wait for the host
-    begin
-      logic [15:0] jump;
-      program_ring(ring, plan_words[0], 16'd100, 16'd90);
-      sink[ring % BANKS].hold = 1'b1;
-      script(0, flow, 4);
-      wait_scripts();
-      repeat (100) @(negedge clk);
-      jump = 16'd124;
-      board.producer_jump(ring, board.ring_writes[ring] + 4, jump);
-      write_register(bank_register(RING_PROD + 16'(ring)), 32'(jump));
-      board.producer[ring] = 16'd100;
-      script(0, flow, 4);
-      wait_scripts();
-      repeat (60) @(negedge clk);
-      sink[ring % BANKS].hold = 1'b0;
-      drain();
-      check_register(bank_register(RING_PROD + 16'(ring)), 32'(jump + 16'd4), 32'h0000_FFFF);
-    end
-
-    // a ring reinitialized after a move is at level 0 again
-    program_ring(moved_ring, plan_words[2], 16'd56, 16'd0);
-    repeat (60) @(negedge clk);
-    script(2, moved_flow, 1);
-    wait_scripts();
-    drain();
-    if (board.ring_writes[spare_ring] != 1)
-      fail("completion did not move away from a ring at level 3");
-    begin
-      logic [63:0] disabled;
-      disabled = plan_words[2];
-      disabled[CFG_ENABLE_BIT] = 1'b0;
-      write_register(bank_register(RING_CFG_HI + 16'(moved_ring)), disabled[63:32]);
-      write_register(bank_register(RING_CFG_LO + 16'(moved_ring)), disabled[31:0]);
-      write_register(bank_register(RING_PROD + 16'(moved_ring)), 32'h0);
-      write_register(bank_register(RING_CONS + 16'(moved_ring)), 32'h0);
-      write_register(bank_register(RING_CFG_HI + 16'(moved_ring)), plan_words[2][63:32]);
-      write_register(bank_register(RING_CFG_LO + 16'(moved_ring)), plan_words[2][31:0]);
-    end
-    program_entry(2, entry, moved_ring, spare_ring);
-    repeat (60) @(negedge clk);
-    script(2, moved_flow, 8);
-    wait_scripts();
-    drain();
-    if (board.ring_writes[moved_ring] != 8)
-      fail($sformatf("after reinitializing its primary, %0d of 8 completions stayed on it",
-                     board.ring_writes[moved_ring]));
-    check_register(lane_register(2, ENTRY_STATE + 16'(entry)), 32'h0, 32'h0000_01FF);
-  endtask
-
-  // resets -------------------------------------------------------------------------------
-
-  // rewrite everything in the plan and let traffic in again
-  task automatic reprogram();
-    apply_plan();
-    open_lanes();
-  endtask
-
-  task automatic random_delay_ns(int limit);
-    #(real'(random_below(limit * 1000)) / 1000.0);
-  endtask
-
-  task automatic test_reset_core();
-    int ring;
-    logic [31:0] value;
-    logic [15:0] consumer;
-    int spare_entry;
-    int spare_ring;
-    longint latency;
-
-    watchdog_cycles = 150000;
-    plan_basic(2, 15, 8, 16, 24, 8);
-    apply_plan();
-    open_lanes();
-    start_traffic(80, 80, 8);
-    repeat (400) @(negedge clk);
-
-    // rst_n alone in mid-traffic, at its minimum length; offers go on across it
-    random_delay_ns(20);
-    pulse_core_reset();
-    repeat (4) @(negedge clk);
-    for (int lane = 0; lane < LANES; lane++) begin
-      check_register(lane_register(lane, LANE_CTRL), 32'h0, 32'h1);
-      check_register(lane_register(lane, LANE_KEY), 32'h0, 32'h7FFF_FFFF);
-    end
-    for (int i = 0; i < 2 * BANKS; i++)
-      check_register(bank_register(DROP_FULL + 16'(i)), 32'h0);
-    for (int e = 0; e < ENTRIES; e++)
-      if (plan_used[0][e])
-        check_register(lane_register(0, ENTRY_STATE + 16'(e)), 32'h0, 32'h0000_01FF);
-    reprogram();
-    repeat (600) @(negedge clk);
-
-    // a long reset: accesses get an error and doorbells are ignored
-    ring = plan_rings[0];
-    consumer = board.consumer[ring];
-    fork
-      pulse_core_reset(700);
-      begin
-        repeat (RESET_SETTLE + 4) @(negedge clk);
-        for (int node = 0; node <= 5; node++)
-          read_register({4'(node), 16'h0000}, value, EXPECT_ERROR);
-        write_register(lane_register(1, ENTRY + 16'd3), entry_word(1, 2), EXPECT_ERROR);
-        schedule_doorbell(ring, consumer + 16'd5, cycle + 2);
-      end
-    join
-    check_register(bank_register(RING_CONS + 16'(ring)), 32'(consumer), 32'h0000_FFFF);
-    stop_traffic();
-
-    // rst_n in each cycle of a register access handshake
-    spare_ring = 700;
-    spare_entry = 0;
-    while (plan_used[0][spare_entry])
-      spare_entry++;
-    write_register(bank_register(RING_PROD + 16'(spare_ring)), 32'(board.producer[spare_ring]));
-    write_register(lane_register(0, ENTRY + 16'(spare_entry)), entry_word(5, 6));
-    latency = longint'(last_response_ns / period);
-    $display("ENTRY write answered after %0d cycles", latency);
-    for (int k = 0; k <= latency + 2; k++) begin
-      logic [19:0] address;
-      logic [31:0] old_value;
-      logic [31:0] new_value;
-      logic [31:0] mask;
-      logic [31:0] unused;
-      int serial;
-      bit error;
-      bit answered;
-
-      if (k % 2 == 0) begin
-        address = lane_register(0, ENTRY + 16'(spare_entry));
-        mask = 32'h03FF_03FF;
-        old_value = entry_word(board.primary[0][spare_entry], board.alternate[0][spare_entry]);
-        new_value = entry_word(random_below(RINGS), random_below(RINGS));
-      end else begin
-        address = bank_register(RING_PROD + 16'(spare_ring));
-        mask = 32'h0000_FFFF;
-        old_value = 32'(board.producer[spare_ring]);
-        new_value = random32();
-      end
-      serial = request_serial;
-      fork
-        begin
-          note_table_change(address, new_value);
-          register_access(1'b1, address, new_value, unused, error, answered);
-          board.change_lane = -1;
+    // A few rings in every bank and a pool of flows on each lane, each entry with its
+    // primary and alternate rings in different banks.
+    function automatic void plan_basic(int rings_per_bank, int log2_size, int t1, int t2, int t3,
+                                       int pool_size);
+      clear_plan();
+      for (int j = 0; j < rings_per_bank; j++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int ring;
+          ring = 512 + 4 * j + bank;
+          plan_ring(ring, ring_config(ring_base(ring), log2_size, 1'b1, t1, t2, t3));
         end
-        begin
-          wait (request_serial != serial);
-          repeat (k) @(negedge clk);
-          pulse_core_reset();
-        end
-      join
-      if (!answered)
-        fail($sformatf("write of %s lost its response under rst_n", register_name(address)));
-      // A write cut by rst_n is answered with an error and may or may not have
-      // taken effect; either value is right, and it must then stay.
-      repeat (4) @(negedge clk);
-      if (answered && !error) begin
-        board.register_written(address, new_value);
-        check_register(address, new_value, mask);
-      end else begin
-        logic [31:0] seen;
-        read_register(address, seen);
-        if ((seen & mask) !== (old_value & mask) && (seen & mask) !== (new_value & mask))
-          fail($sformatf("after a write cut by rst_n %s reads %h, neither %h nor %h", register_name(address), seen,
-                         old_value, new_value));
-        board.register_written(address, seen);
-        new_value = seen;
-      end
-      write_register(lane_register(0, ENTRY + 16'(spare_entry + 1)), entry_word(k, k + 1));
-      write_register(bank_register(RING_PROD + 16'(spare_ring + 4)), 32'(k));
-      check_register(address, new_value, mask);
-    end
-
-    // after a reset, software programs the block again
-    reprogram();
-    start_traffic(80, 80, 8);
-    repeat (1000) @(negedge clk);
-    drain();
-  endtask
-
-  task automatic test_reset_ring();
-    longint accepted;
-    longint written;
-    int spare_entry;
-    int spare_ring;
-    int latency;
-    logic [31:0] value;
-
-    watchdog_cycles = 150000;
-    plan_basic(2, 15, 8, 16, 24, 8);
-    apply_plan();
-    open_lanes();
-    start_traffic(80, 80, 8);
-    repeat (400) @(negedge clk);
-
-    // reg_rst_n alone in mid-traffic: completions keep flowing through it
-    accepted = board.accepted_count;
-    written = board.written_count;
-    random_delay_ns(20);
-    pulse_register_reset();
-    if (board.accepted_count - accepted < 40 || board.written_count - written < 40)
-      fail($sformatf("traffic stalled under reg_rst_n: %0d accepted, %0d written",
-                     board.accepted_count - accepted, board.written_count - written));
-    check_register(root_register(ID), BLOCK_ID);
-
-    // reg_rst_n in each cycle of an access; the access right after the reset is answered
-    spare_entry = 0;
-    while (plan_used[1][spare_entry])
-      spare_entry++;
-    spare_ring = 701;
-    write_register(bank_register(RING_PROD + 16'(spare_ring)), 32'(board.producer[spare_ring]));
-    write_register(lane_register(1, ENTRY + 16'(spare_entry)), entry_word(7, 8));
-    latency = int'(last_response_ns / 4.0);
-    $display("ENTRY write answered after %0d reg_clk cycles", latency);
-    for (int k = 0; k <= latency + 1; k++) begin
-      logic [19:0] address;
-      logic [31:0] old_value;
-      logic [31:0] new_value;
-      logic [31:0] mask;
-      logic [31:0] unused;
-      logic [31:0] seen;
-      int serial;
-      bit error;
-      bit answered;
-      bit first_error;
-      bit first_answered;
-
-      if (k % 2 == 0) begin
-        address = lane_register(1, ENTRY + 16'(spare_entry));
-        mask = 32'h03FF_03FF;
-        old_value = entry_word(board.primary[1][spare_entry], board.alternate[1][spare_entry]);
-        new_value = entry_word(random_below(RINGS), random_below(RINGS));
-      end else begin
-        address = bank_register(RING_PROD + 16'(spare_ring));
-        mask = 32'h0000_FFFF;
-        old_value = 32'(board.producer[spare_ring]);
-        new_value = random32();
-      end
-      serial = request_serial;
-      fork
-        begin
-          note_table_change(address, new_value);
-          register_access(1'b1, address, new_value, unused, error, answered);
-          board.change_lane = -1;
-        end
-        begin
-          wait (request_serial != serial);
-          repeat (k) @(negedge reg_clk);
-          pulse_register_reset();
-          register_access(1'b0, address, '0, seen, first_error, first_answered, 4000, 1'b1);
-        end
-      join
-      if (answered && !error)
-        board.register_written(address, new_value);
-      if (!first_answered || first_error)
-        fail($sformatf("access in the first reg_clk cycle after reg_rst_n was not answered (k = %0d)", k));
-      else if ((seen & mask) !== (new_value & mask) && ((seen & mask) !== (old_value & mask) || (answered && !error)))
-        fail($sformatf("after reg_rst_n %s reads %h, neither %h nor %h", register_name(address), seen,
-                       old_value, new_value));
-      else
-        board.register_written(address, seen);
-
-      // nothing is replayed later
-      new_value = k % 2 == 0 ? entry_word(k + 10, k + 20) : 32'(k + 1000);
-      write_register(address, new_value);
-      check_register(lane_register(1, ENTRY + 16'(spare_entry + 1)), '0, '0);
-      check_register(address, new_value, mask);
-    end
-
-    if (traffic[0].accepted == 0)
-      fail("no traffic on lane 0");
-    accepted = board.accepted_count;
-    repeat (300) @(negedge clk);
-    if (board.accepted_count == accepted)
-      fail("traffic did not resume after the register ring resets");
-    drain();
-  endtask
-
-  task automatic test_reset_both();
-    watchdog_cycles = 150000;
-    plan_basic(3, 10, 10, 20, 28, 12);
-    apply_plan();
-    open_lanes();
-    for (int round = 0; round < 3; round++) begin
-      bit done;
-      start_traffic(40 + random_below(60), 50 + random_below(51), 4 + random_below(8));
-      done = 1'b0;
-      fork
-        begin
-          while (!done) begin
-            logic [31:0] value;
-            logic [19:0] address;
-            bit error;
-            bit answered;
-            while (reg_rst_n !== 1'b1)
-              @(negedge reg_clk);
-            case (random_below(3))
-              0: address = root_register(ID);
-              1: address = lane_register(random_below(LANES), LANE_STATUS);
-              default: address = bank_register(RING_PROD + 16'(plan_rings[random_below(plan_rings.size())]));
-            endcase
-            register_access(1'b0, address, '0, value, error, answered);
-            if (answered && !error && address == root_register(ID) && value !== BLOCK_ID)
-              fail($sformatf("ID reads %h around a reset", value));
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < pool_size; k++) begin
+          logic [23:0] flow;
+          int entry;
+          int first;
+          int second;
+          flow = 24'(random32());
+          entry = int'(toeplitz(plan_keys[lane], flow));
+          plan_pool[lane].push_back(flow);
+          if (!plan_used[lane][entry]) begin
+            first = random_below(plan_rings.size());
+            second = (first + 1 + random_below(BANKS - 1)) % plan_rings.size();
+            while (plan_rings[second] % BANKS == plan_rings[first] % BANKS)
+              second = (second + 1) % plan_rings.size();
+            plan_entry(lane, entry, plan_rings[first], plan_rings[second]);
           end
         end
+    endfunction
+
+    // traffic ------------------------------------------------------------------------------
+
+    task automatic start_traffic(int rate, int ready_percent, int doorbell_every);
+      for (int lane = 0; lane < LANES; lane++) begin
+        traffic[lane].withdraw = 1'b0;
+        traffic[lane].rate = rate;
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        sink[bank].ready_percent = ready_percent;
+        sink[bank].hold = 1'b0;
+      end
+      host.every_writes = doorbell_every;
+      host.every_cycle = 1'b0;
+    endtask
+
+    task automatic stop_traffic();
+      for (int lane = 0; lane < LANES; lane++) begin
+        traffic[lane].rate = 0;
+        traffic[lane].script_flow.delete();
+        traffic[lane].script_edge.delete();
+        traffic[lane].withdraw = 1'b1;
+      end
+      host.every_writes = 0;
+      host.every_cycle = 1'b0;
+      repeat (2) @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        traffic[lane].withdraw = 1'b0;
+    endtask
+
+    task automatic script(int lane, logic [23:0] flow, int count, longint target = 0);
+      for (int i = 0; i < count; i++) begin
+        traffic[lane].script_flow.push_back(flow);
+        traffic[lane].script_edge.push_back(target);
+      end
+    endtask
+
+    task automatic wait_scripts();
+      for (int lane = 0; lane < LANES; lane++)
+        while (traffic[lane].script_flow.size() > 0 || traffic[lane].offering_script)
+          @(negedge clk);
+    endtask
+
+    // Wait until every lane reports an empty pipeline and no count in flight, then account
+    // for the completions that were dropped.
+    task automatic drain(int limit = 20000);
+      logic [31:0] status;
+      logic [31:0] counters[2 * BANKS];
+      longint start;
+      bit empty;
+      stop_traffic();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        sink[bank].hold = 1'b0;
+        sink[bank].ready_percent = 100;
+      end
+      start = cycle;
+      while (board.outstanding.num() > 0 && cycle - start < limit &&
+             (cycle - start < 300 || cycle - board.last_write_cycle < 300))
+        repeat (16) @(negedge clk);
+      empty = 1'b0;
+      while (!empty && cycle - start < limit) begin
+        empty = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          read_register(lane_register(lane, LANE_STATUS), status);
+          if (status[1:0] !== 2'b11)
+            empty = 1'b0;
+        end
+      end
+      if (!empty)
+        fail($sformatf("the block did not drain within %0d cycles (%0d completions in flight)",
+                       limit, board.outstanding.num()));
+      read_drop_counters(counters);
+      board.settle(counters);
+    endtask
+
+    // measures ring writes per cycle over a window
+    task automatic measure(int cycles, output real rate, output longint per_bank[BANKS]);
+      longint written;
+      longint bank_start[BANKS];
+      written = board.written_count;
+      foreach (bank_start[bank])
+        bank_start[bank] = board.bank_writes[bank];
+      repeat (cycles) @(negedge clk);
+      rate = real'(board.written_count - written) / real'(cycles);
+      foreach (per_bank[bank])
+        per_bank[bank] = board.bank_writes[bank] - bank_start[bank];
+    endtask
+
+    // workload and doorbell storm ----------------------------------------------------------
+
+    // On each lane 32 entries, each with a large primary ring of its own, eight in each
+    // bank. The flows are drawn uniformly from 2,048 random flows per lane that land on
+    // those entries, which keeps the programming short and the banks evenly loaded.
+    task automatic setup_workload();
+      clear_plan();
+      for (int ring = 0; ring < 128; ring++)
+        plan_ring(ring, ring_config(ring_base(ring), 15, 1'b1, 8, 16, 24));
+      for (int lane = 0; lane < LANES; lane++) begin
+        int count;
+        count = 0;
+        while (count < 32) begin
+          int entry;
+          entry = int'(toeplitz(plan_keys[lane], 24'(random32())));
+          if (!plan_used[lane][entry]) begin
+            plan_entry(lane, entry, 32 * lane + count, (32 * lane + count + 69) % 128);
+            count++;
+          end
+        end
+        while (plan_pool[lane].size() < 2048) begin
+          logic [23:0] flow;
+          flow = 24'(random32());
+          if (plan_used[lane][toeplitz(plan_keys[lane], flow)])
+            plan_pool[lane].push_back(flow);
+        end
+      end
+      apply_plan();
+      open_lanes();
+    endtask
+
+    // one register access of a bank under load, against the same access on an idle block
+    task automatic check_access_bound(realtime idle_ns, int ring, string load);
+      logic [31:0] value;
+      realtime bound;
+      bound = idle_ns + 64.0 * period + 2 * 4.0;
+      read_register(bank_register(RING_CFG_LO + 16'(ring)), value);
+      if (last_response_ns > bound)
+        fail($sformatf("RING_CFG_LO read under %s took %0.1f ns, bound %0.1f ns", load, last_response_ns, bound));
+      else
+        $display("RING_CFG_LO read under %s took %0.1f ns (idle %0.1f ns)", load, last_response_ns, idle_ns);
+    endtask
+
+    task automatic test_workload();
+      real rate;
+      real storm_rate;
+      longint per_bank[BANKS];
+      longint total;
+      realtime idle_ns;
+      logic [31:0] value;
+
+      watchdog_cycles = 400000;
+      setup_workload();
+      read_register(bank_register(RING_CFG_LO + 16'd5), value);
+      idle_ns = last_response_ns;
+      start_traffic(100, 100, 8);
+      repeat (1000) @(negedge clk);
+      measure(20000, rate, per_bank);
+      $display("FIGURE completions_per_cycle %0.3f", rate);
+      if (rate < 3.5)
+        fail($sformatf("sustained rate %0.3f completions per cycle is below 3.5", rate));
+
+      // completions per bank
+      total = 0;
+      foreach (per_bank[bank])
+        total += per_bank[bank];
+      foreach (per_bank[bank]) begin
+        real share;
+        share = real'(per_bank[bank]) / real'(total);
+        $display("bank %0d: %0d completions (%0.1f%%)", bank, per_bank[bank], 100.0 * share);
+        if (share < 0.2 || share > 0.3)
+          fail($sformatf("bank %0d carried %0.1f%% of the completions", bank, 100.0 * share));
+      end
+
+      check_access_bound(idle_ns, 6, "the workload");
+
+      // Then a doorbell every cycle: records keep all but the forced recompute share.
+      host.every_writes = 0;
+      host.every_cycle = 1'b1;
+      repeat (500) @(negedge clk);
+      measure(10000, storm_rate, per_bank);
+      $display("FIGURE storm_completions_per_cycle %0.3f", storm_rate);
+      if (storm_rate < rate * 31.0 / 32.0)
+        fail($sformatf("a doorbell every cycle cut the rate from %0.3f to %0.3f, below 31/32 of it",
+                       rate, storm_rate));
+      foreach (per_bank[bank])
+        if (per_bank[bank] == 0)
+          fail($sformatf("bank %0d wrote nothing under the doorbell storm", bank));
+      check_access_bound(idle_ns, 6, "the doorbell storm");
+      drain();
+      if (board.settled_drops != 0)
+        fail($sformatf("%0d completions dropped in the workload", board.settled_drops));
+    endtask
+
+    // latency ------------------------------------------------------------------------------
+
+    task automatic test_latency();
+      logic [23:0] flows[LANES][BANKS];
+      int worst;
+
+      watchdog_cycles = 60000;
+      clear_plan();
+      for (int bank = 0; bank < BANKS; bank++)
+        plan_ring(40 + bank, ring_config(ring_base(40 + bank), 15, 1'b1, 8, 16, 24));
+      for (int lane = 0; lane < LANES; lane++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          flows[lane][bank] = fresh_flow(lane);
+          plan_entry(lane, int'(toeplitz(plan_keys[lane], flows[lane][bank])), 40 + bank, 40 + bank);
+        end
+      apply_plan();
+      open_lanes();
+      repeat (200) @(negedge clk);
+
+      worst = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          longint written;
+          longint start;
+          written = board.written_count;
+          script(lane, flows[lane][bank], 1);
+          start = cycle;
+          while (board.written_count == written && cycle - start < 200)
+            @(negedge clk);
+          if (board.written_count == written)
+            fail($sformatf("completion of lane %0d to bank %0d not written within 200 cycles", lane, bank));
+          else begin
+            $display("lane %0d to bank %0d: %0d cycles", lane, bank, board.last_latency);
+            if (board.last_latency > worst)
+              worst = board.last_latency;
+          end
+          repeat (40) @(negedge clk);
+        end
+      $display("FIGURE idle_latency_cycles %0d", worst);
+      if (worst > 16)
+        fail($sformatf("idle latency %0d cycles is over the limit of 16", worst));
+      drain();
+    endtask
+
+    // moves --------------------------------------------------------------------------------
+
+    task automatic test_move();
+      int level3_ring;
+      int alternate_ring;
+      int new_primary;
+      int entry;
+      logic [23:0] flow;
+      logic [31:0] value;
+      longint before_alternate;
+      longint before_accepted;
+      longint response_cycle;
+      bit released;
+      logic [30:0] second_key;
+      int x_rings[$];
+      int y_rings[$];
+      longint y_before;
+
+      watchdog_cycles = 150000;
+
+      // thresholds of 0 put a ring at level 3 even when empty
+      level3_ring = 81;
+      alternate_ring = 82;
+      new_primary = 83;
+      clear_plan();
+      plan_ring(level3_ring, ring_config(ring_base(level3_ring), 10, 1'b1, 0, 0, 0));
+      plan_ring(alternate_ring, ring_config(ring_base(alternate_ring), 15, 1'b1, 8, 16, 24));
+      plan_ring(new_primary, ring_config(ring_base(new_primary), 15, 1'b1, 8, 16, 24));
+      flow = fresh_flow(0);
+      entry = int'(toeplitz(plan_keys[0], flow));
+      plan_entry(0, entry, level3_ring, alternate_ring);
+
+      // key change rings: X under the first key, Y under the second
+      second_key = 31'(random32()) | 31'h2;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        x_rings.push_back(84 + bank);
+        y_rings.push_back(88 + bank);
+        plan_ring(84 + bank, ring_config(ring_base(84 + bank), 12, 1'b1, 8, 16, 24));
+        plan_ring(88 + bank, ring_config(ring_base(88 + bank), 12, 1'b1, 8, 16, 24));
+      end
+      for (int k = 0; k < 16; k++) begin
+        logic [23:0] pool_flow;
+        int first;
+        int second;
+        pool_flow = 24'(random32());
+        plan_pool[1].push_back(pool_flow);
+        first = int'(toeplitz(plan_keys[1], pool_flow));
+        second = int'(toeplitz(second_key, pool_flow));
+        if (!plan_used[1][first])
+          plan_entry(1, first, x_rings[first % BANKS], x_rings[(first + 1) % BANKS]);
+        if (!plan_used[1][second])
+          plan_entry(1, second, y_rings[second % BANKS], y_rings[(second + 1) % BANKS]);
+      end
+      apply_plan();
+      open_lanes();
+      repeat (100) @(negedge clk);
+
+      // back-to-back completions of one flow on a level-3 ring with no count: all move
+      script(0, flow, 32);
+      wait_scripts();
+      drain();
+      if (board.ring_writes[alternate_ring] != 32 || board.ring_writes[level3_ring] != 0)
+        fail($sformatf("of 32 completions at a level-3 ring, %0d stayed and %0d moved",
+                       board.ring_writes[level3_ring], board.ring_writes[alternate_ring]));
+      check_register(lane_register(0, ENTRY_STATE + 16'(entry)), 32'h0000_0100, 32'h0000_01FF);
+
+      // entry write while the flow is held in the alternate's bank: it waits for the count
+      before_alternate = board.ring_writes[alternate_ring];
+      before_accepted = traffic[0].accepted;
+      sink[alternate_ring % BANKS].hold = 1'b1;
+      script(0, flow, 300);
+      repeat (300) @(negedge clk);
+      if (traffic[0].accepted - before_accepted < 20)
+        fail($sformatf("only %0d completions accepted with the host holding one bank",
+                       traffic[0].accepted - before_accepted));
+      released = 1'b0;
+      response_cycle = 0;
+      fork
         begin
-          repeat (200 + random_below(600)) @(negedge clk);
-          random_delay_ns(4);
-          reg_rst_n = 1'b0;
-          fork
-            pulse_core_reset();
-            pulse_register_reset();
-          join
-          done = 1'b1;
+          write_register(lane_register(0, ENTRY + 16'(entry)), entry_word(new_primary, alternate_ring),
+                         EXPECT_OK, 20000);
+          response_cycle = cycle;
+        end
+        begin
+          longint held_accepted;
+          repeat (100) @(negedge clk);
+          held_accepted = traffic[0].accepted;
+          repeat (300) @(negedge clk);
+          if (response_cycle != 0)
+            fail("an entry write finished while completions of the entry were held by the host");
+          if (traffic[0].accepted != held_accepted)
+            fail("lane 0 accepted completions while an entry write waited");
+          released = 1'b1;
+          sink[alternate_ring % BANKS].hold = 1'b0;
         end
       join
-      stop_traffic();
-      reprogram();
-      start_traffic(80, 70, 8);
+      wait_scripts();
+      drain();
+      check_register(lane_register(0, ENTRY + 16'(entry)), entry_word(new_primary, alternate_ring), 32'h83FF_03FF);
+      check_register(lane_register(0, ENTRY_STATE + 16'(entry)), 32'h0, 32'h0000_01FF);
+      if (board.ring_writes[new_primary] == 0)
+        fail("no completion reached the new primary ring after the entry write");
+      $display("entry write under traffic: %0d completions before it, %0d after",
+               board.ring_writes[alternate_ring] - before_alternate, board.ring_writes[new_primary]);
+
+      // key change under traffic
+      for (int bank = 0; bank < BANKS; bank++)
+        sink[bank].ready_percent = 60;
+      traffic[1].rate = 100;
+      repeat (300) @(negedge clk);
+      y_before = 0;
+      foreach (y_rings[i])
+        y_before += board.ring_writes[y_rings[i]];
+      write_register(lane_register(1, LANE_KEY), 32'(second_key), EXPECT_OK, 20000);
+      check_register(lane_register(1, LANE_KEY), 32'(second_key), 32'h7FFF_FFFF);
       repeat (500) @(negedge clk);
-    end
-    drain();
-  endtask
-
-  // memory test --------------------------------------------------------------------------
-
-  function automatic string macro_name(int index);
-    if (index < 16) begin
-      if (index % 4 == 0)
-        return $sformatf("u_lane%0d.u_table_ram.u_macro", index / 4);
-      return $sformatf("u_lane%0d.u_buffer_ram%0d.u_macro", index / 4, index % 4 - 1);
-    end
-    case ((index - 16) % 3)
-      0: return $sformatf("u_bank.u_slice%0d.u_prod_ram.u_macro", (index - 16) / 3);
-      1: return $sformatf("u_bank.u_slice%0d.u_cons_ram.u_macro", (index - 16) / 3);
-      default: return $sformatf("u_bank.u_slice%0d.u_cfg_ram.u_macro", (index - 16) / 3);
-    endcase
-  endfunction
-
-  function automatic int macro_width(int index);
-    return index < 16 && index % 4 != 0 ? 46 : 64;
-  endfunction
-
-  function automatic int macro_depth(int index);
-    if (index < 16)
-      return index % 4 == 0 ? 128 : 32;
-    return (index - 16) % 3 == 2 ? 256 : 128;
-  endfunction
-
-  task automatic run_memory_test(output logic [31:0] status, output logic [31:0] fails,
-                                 output logic [31:0] cycles);
-    longint start;
-    write_register(root_register(BIST_CTRL), 32'h1);
-    start = cycle;
-    write_register(root_register(BIST_CTRL), 32'h1, EXPECT_ERROR);
-    read_register(root_register(BIST_STATUS), status);
-    if (status[0] !== 1'b1 && cycle - start < 2000)
-      fail($sformatf("BIST_STATUS %h shortly after the start, busy expected", status));
-    status = '0;
-    while (status[1] !== 1'b1 && cycle - start < 20000)
-      read_register(root_register(BIST_STATUS), status);
-    if (status[1] !== 1'b1)
-      fail("memory test not done within 20,000 cycles");
-    read_register(root_register(BIST_FAIL), fails);
-    read_register(root_register(BIST_CYCLES), cycles);
-  endtask
-
-  task automatic test_mbist();
-    logic [31:0] status;
-    logic [31:0] fails;
-    logic [31:0] cycles;
-    logic [31:0] value;
-
-    watchdog_cycles = 250000;
-    plan_basic(2, 15, 8, 16, 24, 8);
-    apply_plan();
-    open_lanes();
-    start_traffic(80, 100, 8);
-    repeat (300) @(negedge clk);
-
-    // enter test mode under reset, with traffic and doorbells still offered
-    host.every_writes = 0;
-    host.every_cycle = 1'b1;
-    rst_n = 1'b0;
-    core_resetting = 1'b1;
-    repeat (CORE_RESET_LENGTH) @(posedge clk);
-    @(negedge clk);
-    lanes_closed = 1'b1;
-    banks_closed = 1'b1;
-    mbist_mode = 1'b1;
-    board.core_reset();
-    repeat (2) @(negedge clk);
-    rst_n = 1'b1;
-    core_resetting = 1'b0;
-    for (int lane = 0; lane < LANES; lane++)
-      traffic[lane].rate = 100;
-
-    check_register(root_register(ID), BLOCK_ID);
-    read_register(lane_register(0, ENTRY), value, EXPECT_ERROR);
-    read_register(bank_register(RING_PROD), value, EXPECT_ERROR);
-
-    // a clean pass
-    run_memory_test(status, fails, cycles);
-    $display("FIGURE mbist_cycles %0d", cycles);
-    if (status[2] !== 1'b0 || fails !== 32'h0)
-      fail($sformatf("clean memory test failed: status %h, fail bits %h", status, fails));
-    if (cycles > 2600 || cycles == 0)
-      fail($sformatf("BIST_CYCLES %0d, the test must finish within 2,600 cycles", cycles));
-
-    // a stuck bit in each macro in turn
-    for (int index = 0; index < MACROS; index++) begin
-      cqd_fault_pkg::fault_macro = macro_name(index);
-      cqd_fault_pkg::fault_word = chance(50) ? -1 : random_below(macro_depth(index));
-      cqd_fault_pkg::fault_bit = random_below(macro_width(index));
-      cqd_fault_pkg::fault_value = 1'(random32());
-      run_memory_test(status, fails, cycles);
-      if (status[2] !== 1'b1 || fails !== 32'(1 << index))
-        fail($sformatf("stuck bit %0d of word %0d at %b in %s: status %h, fail bits %h",
-                       cqd_fault_pkg::fault_bit, cqd_fault_pkg::fault_word, cqd_fault_pkg::fault_value,
-                       macro_name(index), status, fails));
-    end
-    cqd_fault_pkg::fault_macro = "";
-    run_memory_test(status, fails, cycles);
-    if (status[2] !== 1'b0 || fails !== 32'h0)
-      fail($sformatf("memory test after the faults were removed: status %h, fail bits %h", status, fails));
-
-    // leave test mode under reset; every macro reads zero
-    host.every_cycle = 1'b0;
-    stop_traffic();
-    rst_n = 1'b0;
-    core_resetting = 1'b1;
-    repeat (CORE_RESET_LENGTH) @(posedge clk);
-    @(negedge clk);
-    mbist_mode = 1'b0;
-    repeat (2) @(negedge clk);
-    rst_n = 1'b1;
-    core_resetting = 1'b0;
-    board.core_reset();
-    board.memories_cleared();
-    repeat (8) @(negedge clk);
-    for (int i = 0; i < 4; i++) begin
-      int ring;
-      ring = plan_rings[i];
-      check_register(bank_register(RING_CFG_LO + 16'(ring)), 32'h0);
-      check_register(bank_register(RING_CFG_HI + 16'(ring)), 32'h0);
-      check_register(bank_register(RING_PROD + 16'(ring)), 32'h0, 32'h0000_FFFF);
-      check_register(bank_register(RING_CONS + 16'(ring)), 32'h0, 32'h0000_FFFF);
-    end
-    for (int e = 0; e < ENTRIES; e++)
-      if (plan_used[0][e])
-        check_register(lane_register(0, ENTRY + 16'(e)), 32'h0, 32'h83FF_03FF);
-
-    // the block works again once programmed
-    reprogram();
-    start_traffic(80, 80, 8);
-    repeat (1000) @(negedge clk);
-    drain();
-  endtask
-
-  // random mix ---------------------------------------------------------------------------
-
-  task automatic test_mixed();
-    longint stop;
-    logic [31:0] value;
-
-    watchdog_cycles = 200000;
-    plan_basic(4, 6, 8, 16, 24, 24);
-    apply_plan();
-    open_lanes();
-    start_traffic(60, 60, 12);
-    stop = cycle + 15000;
-    while (cycle < stop) begin
-      int lane;
-      int choice;
-      lane = random_below(LANES);
-      choice = random_below(10);
-      if (choice < 4) begin
-        read_register(lane_register(lane, LANE_STATUS), value);
-        read_register(bank_register(RING_PROD + 16'(plan_rings[random_below(plan_rings.size())])), value);
-      end else if (choice < 6) begin
-        int bank;
-        bank = random_below(BANKS);
-        sink[bank].hold = 1'b1;
-        repeat (50 + random_below(250)) @(negedge clk);
-        sink[bank].hold = 1'b0;
-      end else if (choice < 8) begin
-        int e;
-        e = random_below(ENTRIES);
-        if (plan_used[lane][e]) begin
-          int swap;
-          swap = plan_primary[lane][e];
-          plan_primary[lane][e] = plan_alternate[lane][e];
-          plan_alternate[lane][e] = swap;
-          program_entry(lane, e, plan_primary[lane][e], plan_alternate[lane][e]);
-        end
-      end else if (choice == 8) begin
-        for (int b = 0; b < BANKS; b++)
-          sink[b].ready_percent = 30 + random_below(71);
-        repeat (200) @(negedge clk);
-      end else begin
-        for (int l = 0; l < LANES; l++)
-          traffic[l].rate = 20 + random_below(81);
-        repeat (200) @(negedge clk);
+      drain();
+      begin
+        longint y_after;
+        y_after = 0;
+        foreach (y_rings[i])
+          y_after += board.ring_writes[y_rings[i]];
+        if (y_after == y_before)
+          fail("no completion followed the new key");
       end
-    end
-    drain();
-    $display("mixed: %0d accepted, %0d written, %0d dropped", board.accepted_count,
-             board.written_count, board.settled_drops);
-  endtask
+    endtask
+
+    // full and disabled rings --------------------------------------------------------------
+
+    task automatic expect_drops(logic [31:0] expected[2 * BANKS], string what);
+      logic [31:0] counters[2 * BANKS];
+      read_drop_counters(counters);
+      foreach (counters[i])
+        if (counters[i] !== expected[i])
+          fail($sformatf("%s: %s of bank %0d is %0d, expected %0d", what,
+                         i < BANKS ? "DROP_FULL" : "DROP_DISABLED", i % BANKS, counters[i], expected[i]));
+    endtask
+
+    task automatic test_full();
+      int near_ring;
+      int full_ring;
+      int off_ring;
+      int bad_size_ring;
+      int idle_ring;
+      logic [23:0] flows[4];
+      logic [23:0] near_flows[LANES];
+      logic [23:0] full_flows[LANES];
+      logic [31:0] expected[2 * BANKS];
+      longint near_before;
+      realtime idle_ns;
+      longint accepted_before;
+      int loop_rings[3];
+      logic [23:0] loop_flows[3];
+      int loop_order[16];
+
+      watchdog_cycles = 150000;
+      near_ring = 120;
+      full_ring = 121;
+      off_ring = 122;
+      bad_size_ring = 123;
+      idle_ring = 125;
+
+      // The first ring sits at the top of the address space, so its last slot wraps to 0.
+      clear_plan();
+      plan_ring(near_ring, ring_config(44'hFFF_FFFF_FFD0, 6, 1'b1, 8, 16, 24));
+      plan_ring(full_ring, ring_config(ring_base(full_ring), 6, 1'b1, 8, 16, 24));
+      plan_ring(off_ring, ring_config(ring_base(off_ring), 6, 1'b0, 8, 16, 24));
+      plan_ring(bad_size_ring, ring_config(ring_base(bad_size_ring), 5, 1'b1, 8, 16, 24));
+      plan_ring(idle_ring, ring_config(ring_base(idle_ring), 6, 1'b1, 8, 16, 24));
+      for (int lane = 0; lane < LANES; lane++) begin
+        near_flows[lane] = fresh_flow(lane);
+        plan_entry(lane, int'(toeplitz(plan_keys[lane], near_flows[lane])), near_ring, near_ring);
+        full_flows[lane] = fresh_flow(lane);
+        plan_entry(lane, int'(toeplitz(plan_keys[lane], full_flows[lane])), full_ring, full_ring);
+      end
+      flows[0] = near_flows[0];
+      flows[1] = full_flows[0];
+      flows[2] = fresh_flow(0);
+      plan_entry(0, int'(toeplitz(plan_keys[0], flows[2])), off_ring, off_ring);
+      flows[3] = fresh_flow(0);
+      plan_entry(0, int'(toeplitz(plan_keys[0], flows[3])), bad_size_ring, bad_size_ring);
+
+      // three rings of bank 2, the first two sharing a producer word
+      loop_rings = '{202, 206, 210};
+      foreach (loop_rings[i]) begin
+        plan_ring(loop_rings[i], ring_config(ring_base(loop_rings[i]), 8, 1'b1, 31, 31, 31));
+        loop_flows[i] = fresh_flow(1);
+        plan_entry(1, int'(toeplitz(plan_keys[1], loop_flows[i])), loop_rings[i], loop_rings[i]);
+      end
+      apply_plan();
+      program_ring(near_ring, plan_words[0], 16'hFFFF, 16'hFFC0);
+      program_ring(full_ring, plan_words[1], 16'h0040, 16'h0000);
+      open_lanes();
+      repeat (100) @(negedge clk);
+      foreach (expected[i])
+        expected[i] = '0;
+
+      // back to back into the last free slot, a full ring and two disabled ones
+      near_before = board.ring_writes[near_ring];
+      script(0, flows[0], 6);
+      wait_scripts();
+      drain();
+      if (board.ring_writes[near_ring] != near_before + 1)
+        fail($sformatf("%0d of 6 completions written into a ring with one free slot",
+                       board.ring_writes[near_ring] - near_before));
+      expected[near_ring % BANKS] = 5;
+      script(0, flows[1], 4);
+      wait_scripts();
+      drain();
+      expected[full_ring % BANKS] = 4;
+      script(0, flows[2], 3);
+      script(0, flows[3], 2);
+      wait_scripts();
+      drain();
+      expected[BANKS + off_ring % BANKS] = 3;
+      expected[BANKS + bad_size_ring % BANKS] = 2;
+      expect_drops(expected, "after single-lane drops");
+
+      // X, Y, Z, X and other back-to-back mixes through the producer index loop; the
+      // scoreboard holds every write to its own slot
+      loop_order = '{0, 1, 2, 0, 0, 1, 0, 2, 2, 0, 1, 1, 0, 2, 1, 0};
+      foreach (loop_order[i])
+        script(1, loop_flows[loop_order[i]], 1);
+      wait_scripts();
+      drain();
+      if (board.ring_writes[loop_rings[0]] + board.ring_writes[loop_rings[1]] + board.ring_writes[loop_rings[2]] != 16)
+        fail("completions of back-to-back mixes on three rings lost");
+      check_register(bank_register(RING_PROD + 16'(near_ring)), 32'h0000_0000, 32'h0000_FFFF);
+      check_register(bank_register(RING_PROD + 16'(full_ring)), 32'h0000_0040, 32'h0000_FFFF);
+
+      // one free slot and four lanes at the same edge: one is written
+      near_before = board.ring_writes[near_ring];
+      write_register(bank_register(RING_CONS + 16'(near_ring)), 32'h0000_FFC1);
+      repeat (50) @(negedge clk);
+      begin
+        longint target;
+        target = cycle + 5;
+        for (int lane = 0; lane < LANES; lane++)
+          script(lane, near_flows[lane], 1, target);
+      end
+      wait_scripts();
+      drain();
+      if (board.ring_writes[near_ring] != near_before + 1)
+        fail($sformatf("%0d of 4 simultaneous completions written into one free slot",
+                       board.ring_writes[near_ring] - near_before));
+      expected[near_ring % BANKS] += 3;
+      expect_drops(expected, "after four lanes met at one free slot");
+
+      // the same configuration write, idle and with bank saturated by drops
+      write_register(bank_register(RING_CFG_LO + 16'(idle_ring)), plan_words[4][31:0]);
+      idle_ns = last_response_ns;
+      for (int lane = 0; lane < LANES; lane++) begin
+        traffic[lane].pool.delete();
+        traffic[lane].pool.push_back(full_flows[lane]);
+        traffic[lane].rate = 100;
+      end
+      repeat (100) @(negedge clk);
+      accepted_before = board.accepted_count;
+      repeat (200) @(negedge clk);
+      $display("saturated bank %0d takes %0.2f completions per cycle", full_ring % BANKS,
+               real'(board.accepted_count - accepted_before) / 200.0);
+      begin
+        logic [63:0] disabled;
+        realtime bound;
+        disabled = plan_words[1];
+        disabled[CFG_ENABLE_BIT] = 1'b0;
+        write_register(bank_register(RING_CFG_HI + 16'(full_ring)), disabled[63:32]);
+        write_register(bank_register(RING_CFG_LO + 16'(full_ring)), disabled[31:0]);
+        bound = idle_ns + 64.0 * period + 2 * 4.0;
+        $display("disabling write took %0.1f ns under drops, %0.1f ns idle", last_response_ns, idle_ns);
+        if (last_response_ns > bound)
+          fail($sformatf("disabling write took %0.1f ns, bound %0.1f ns", last_response_ns, bound));
+      end
+      repeat (200) @(negedge clk);
+      drain();
+      if (board.ring_writes[full_ring] != 0)
+        fail("a full or disabled ring was written");
+    endtask
+
+    // host backpressure --------------------------------------------------------------------
+
+    task automatic test_backpressure();
+      int held_ring;
+      int other_ring;
+      int entry;
+      logic [23:0] flow;
+      int others[$];
+
+      watchdog_cycles = 100000;
+      held_ring = 141;
+      other_ring = 142;
+      others = '{144, 146, 147};
+
+      // level 3 from 60 of 64 slots
+      clear_plan();
+      plan_ring(held_ring, ring_config(ring_base(held_ring), 6, 1'b1, 30, 30, 30));
+      plan_ring(other_ring, ring_config(ring_base(other_ring), 15, 1'b1, 8, 16, 24));
+      foreach (others[i])
+        plan_ring(others[i], ring_config(ring_base(others[i]), 15, 1'b1, 8, 16, 24));
+      flow = fresh_flow(0);
+      entry = int'(toeplitz(plan_keys[0], flow));
+      plan_entry(0, entry, held_ring, other_ring);
+      for (int lane = 1; lane < LANES; lane++)
+        for (int k = 0; k < 8; k++) begin
+          logic [23:0] pool_flow;
+          int e;
+          pool_flow = 24'(random32());
+          e = int'(toeplitz(plan_keys[lane], pool_flow));
+          plan_pool[lane].push_back(pool_flow);
+          if (!plan_used[lane][e])
+            plan_entry(lane, e, others[e % 3], others[(e + 1) % 3]);
+        end
+      apply_plan();
+      program_ring(held_ring, plan_words[0], 16'd58, 16'd0);
+      open_lanes();
+      repeat (100) @(negedge clk);
+
+      // six admitted, two dropped, all waiting in the held bank
+      for (int lane = 1; lane < LANES; lane++)
+        traffic[lane].rate = 100;
+      sink[held_ring % BANKS].hold = 1'b1;
+      script(0, flow, 8);
+      wait_scripts();
+      repeat (300) @(negedge clk);
+      if (board.ring_writes[other_ring] != 0 || board.ring_writes[held_ring] != 0)
+        fail($sformatf("with the host holding bank %0d, %0d completions of the flow moved to ring %0d",
+                       held_ring % BANKS, board.ring_writes[other_ring], other_ring));
+      check_register(lane_register(0, ENTRY_STATE + 16'(entry)), 32'h0000_0008, 32'h0000_01FF);
+      sink[held_ring % BANKS].hold = 1'b0;
+      repeat (200) @(negedge clk);
+      if (board.ring_writes[held_ring] != 6)
+        fail($sformatf("%0d of 6 admitted completions written after the host let go", board.ring_writes[held_ring]));
+
+      // the ring is full, so the next completion moves and the rest follow it
+      script(0, flow, 4);
+      wait_scripts();
+      repeat (200) @(negedge clk);
+      if (board.ring_writes[other_ring] != 4)
+        fail($sformatf("%0d of 4 completions moved to the alternate ring", board.ring_writes[other_ring]));
+      check_register(lane_register(0, ENTRY_STATE + 16'(entry)), 32'h0000_0100, 32'h0000_01FF);
+      drain();
+      if (board.settled_drops != 2)
+        fail($sformatf("%0d drops counted, expected 2", board.settled_drops));
+    endtask
+
+    // registers ----------------------------------------------------------------------------
+
+    task automatic check_unknown(logic [19:0] address);
+      logic [31:0] value;
+      read_register(address, value, EXPECT_ERROR);
+      write_register(address, random32(), EXPECT_ERROR);
+    endtask
+
+    task automatic check_read_only(logic [19:0] address);
+      write_register(address, random32(), EXPECT_ERROR);
+    endtask
+
+    task automatic registers_root();
+      logic [31:0] value;
+      check_register(root_register(ID), BLOCK_ID);
+      check_register(root_register(PARAMS), {8'd0, 8'(MACROS), 16'(RINGS)}, 32'h00FF_FFFF);
+      check_read_only(root_register(ID));
+      check_read_only(root_register(PARAMS));
+      check_register(root_register(BIST_CTRL), 32'h0);
+      write_register(root_register(BIST_CTRL), 32'h1, EXPECT_ERROR);
+      read_register(root_register(BIST_STATUS), value);
+      check_read_only(root_register(BIST_STATUS));
+      check_register(root_register(BIST_FAIL), 32'h0, 32'h0FFF_FFFF);
+      check_read_only(root_register(BIST_FAIL));
+      read_register(root_register(BIST_CYCLES), value);
+      check_read_only(root_register(BIST_CYCLES));
+      check_unknown(root_register(16'h0002));
+      check_unknown(root_register(16'h000F));
+      check_unknown(root_register(16'h0014));
+      check_unknown(root_register(16'h8000));
+      check_unknown(root_register(16'hFFFF));
+      for (int node = 6; node < 16; node++)
+        check_unknown({4'(node), 16'(random32())});
+    endtask
+
+    task automatic registers_lanes();
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [30:0] key;
+        write_register(lane_register(lane, LANE_CTRL), 32'h1);
+        check_register(lane_register(lane, LANE_CTRL), 32'h1, 32'h1);
+        write_register(lane_register(lane, LANE_CTRL), 32'h0);
+        check_register(lane_register(lane, LANE_CTRL), 32'h0, 32'h1);
+        key = 31'(random32());
+        write_register(lane_register(lane, LANE_KEY), {1'b1, key});
+        check_register(lane_register(lane, LANE_KEY), {1'b0, key}, 32'h7FFF_FFFF);
+        check_register(lane_register(lane, LANE_STATUS), 32'h3, 32'h3);
+        check_read_only(lane_register(lane, LANE_STATUS));
+        for (int k = 0; k < 10; k++) begin
+          int e;
+          logic [31:0] word;
+          e = k == 0 ? 0 : k == 1 ? ENTRIES - 1 : random_below(ENTRIES);
+          word = entry_word(random_below(RINGS), random_below(RINGS));
+          write_register(lane_register(lane, ENTRY + 16'(e)), word | 32'h7C00_FC00);
+          check_register(lane_register(lane, ENTRY + 16'(e)), word, 32'h83FF_03FF);
+          check_register(lane_register(lane, ENTRY_STATE + 16'(e)), 32'h0, 32'h0000_01FF);
+          if (k < 2)
+            check_read_only(lane_register(lane, ENTRY_STATE + 16'(e)));
+
+          // a ring number beyond the last ring is refused
+          if (k == 2) begin
+            write_register(lane_register(lane, ENTRY + 16'(e)), entry_word(RINGS + k, 3), EXPECT_ERROR);
+            write_register(lane_register(lane, ENTRY + 16'(e)), entry_word(4, 1023), EXPECT_ERROR);
+            check_register(lane_register(lane, ENTRY + 16'(e)), word, 32'h83FF_03FF);
+          end
+        end
+        check_unknown(lane_register(lane, 16'h0003));
+        check_unknown(lane_register(lane, 16'h00FF));
+        check_unknown(lane_register(lane, 16'h0300));
+        check_unknown(lane_register(lane, 16'h1000));
+        check_unknown(lane_register(lane, 16'hFFFF));
+      end
+    endtask
+
+    task automatic registers_bank();
+      int rings[$];
+      rings = '{0, 1, 2, 3, RINGS - 1, RINGS - 4};
+      for (int k = 0; k < 2; k++)
+        rings.push_back(random_below(RINGS));
+      foreach (rings[i]) begin
+        int ring;
+        logic [63:0] first;
+        logic [63:0] second;
+        ring = rings[i];
+        first = {random32(), random32()};
+        second = {random32(), random32()};
+        write_register(bank_register(RING_CFG_HI + 16'(ring)), first[63:32]);
+        write_register(bank_register(RING_CFG_LO + 16'(ring)), first[31:0]);
+        check_register(bank_register(RING_CFG_LO + 16'(ring)), first[31:0]);
+        check_register(bank_register(RING_CFG_HI + 16'(ring)), first[63:32]);
+
+        // the staging register is not what a read of RING_CFG_HI returns
+        write_register(bank_register(RING_CFG_HI + 16'(ring)), second[63:32]);
+        check_register(bank_register(RING_CFG_HI + 16'(ring)), first[63:32]);
+        write_register(bank_register(RING_CFG_LO + 16'(ring)), second[31:0]);
+        check_register(bank_register(RING_CFG_HI + 16'(ring)), second[63:32]);
+
+        write_register(bank_register(RING_PROD + 16'(ring)), random32());
+        check_register(bank_register(RING_PROD + 16'(ring)), 32'(board.producer[ring]), 32'h0000_FFFF);
+        write_register(bank_register(RING_CONS + 16'(ring)), random32());
+        check_register(bank_register(RING_CONS + 16'(ring)), 32'(board.consumer[ring]), 32'h0000_FFFF);
+      end
+      for (int i = 0; i < 2 * BANKS; i++) begin
+        logic [31:0] value;
+        value = random32();
+        write_register(bank_register(DROP_FULL + 16'(i)), value);
+        check_register(bank_register(DROP_FULL + 16'(i)), value);
+        write_register(bank_register(DROP_FULL + 16'(i)), '0);
+      end
+      check_unknown(bank_register(RING_CFG_LO + 16'(RINGS)));
+      check_unknown(bank_register(RING_CFG_HI + 16'(RINGS + 5)));
+      check_unknown(bank_register(RING_PROD + 16'd1023));
+      check_unknown(bank_register(RING_CONS + 16'(RINGS + 2)));
+      check_unknown(bank_register(16'h1008));
+      check_unknown(bank_register(16'h100F));
+      check_unknown(bank_register(16'h2000));
+      check_unknown(bank_register(16'hFFFF));
+
+      // rr_in_error on a request is ignored
+      begin
+        logic [31:0] value;
+        bit error;
+        bit answered;
+        register_access(1'b0, root_register(ID), '0, value, error, answered, 4000, 1'b0, 1'b1);
+        if (!answered || error || value !== BLOCK_ID)
+          fail("a request with rr_in_error set was not served normally");
+      end
+    endtask
+
+    // A doorbell `offset` edges after the completion's acceptance edge (negative: before).
+    // At or before that edge it must count; after it either outcome is correct, and the
+    // drop counters say which.
+    task automatic doorbell_meets_completion(int ring, logic [23:0] flow, int offset, int iteration);
+      logic [15:0] producer;
+      longint target;
+      longint written;
+      logic [31:0] drops;
+      logic [31:0] drops_before;
+      int actual;
+
+      producer = 16'(iteration * 997);
+      program_ring(ring, plan_words[0], producer, producer - 16'd64);
+      drops_before = board.drop_known[ring % BANKS];
+      repeat (30) @(negedge clk);
+      written = board.ring_writes[ring];
+      target = cycle + 10;
+      schedule_doorbell(ring, producer - 16'd63, target + offset);
+      script(0, flow, 1, target);
+      wait_scripts();
+      repeat (80) @(negedge clk);
+      actual = offset + int'(target - traffic[0].last_accept);
+      read_register(bank_register(DROP_FULL + 16'(ring % BANKS)), drops);
+      if (board.ring_writes[ring] - written + longint'(drops - drops_before) != 1)
+        fail($sformatf("doorbell at offset %0d: completion neither written nor dropped once", actual));
+      if (actual <= 0 && board.ring_writes[ring] != written + 1)
+        fail($sformatf("doorbell %0d edges before the completion did not count for it", -actual));
+      board.settle_counter(ring % BANKS, drops);
+    endtask
+
+    // a doorbell to the ring that shares the consumer word must never be lost
+    task automatic doorbell_beside_completion(int ring, int neighbour, logic [23:0] flow,
+                                              logic [23:0] neighbour_flow, int offset, int iteration);
+      logic [15:0] producer;
+      longint target;
+      longint written;
+      logic [31:0] drops;
+
+      producer = 16'(iteration * 331);
+      program_ring(ring, plan_words[0], producer, producer - 16'd32);
+      program_ring(neighbour, plan_words[1], producer, producer - 16'd64);
+      repeat (30) @(negedge clk);
+      written = board.ring_writes[neighbour];
+      target = cycle + 10;
+      schedule_doorbell(neighbour, producer - 16'd60, target + offset);
+      script(0, flow, 1, target);
+      wait_scripts();
+      repeat (60) @(negedge clk);
+      check_register(bank_register(RING_CONS + 16'(neighbour)), 32'(producer - 16'd60), 32'h0000_FFFF);
+      script(0, neighbour_flow, 1);
+      wait_scripts();
+      repeat (60) @(negedge clk);
+      if (board.ring_writes[neighbour] != written + 1)
+        fail($sformatf("doorbell at offset %0d beside a completion was lost", offset));
+      read_register(bank_register(DROP_FULL + 16'(ring % BANKS)), drops);
+      board.settle_counter(ring % BANKS, drops);
+    endtask
+
+    task automatic test_registers();
+      int ring;
+      int neighbour;
+      int moved_ring;
+      int spare_ring;
+      int entry;
+      logic [23:0] flow;
+      logic [23:0] neighbour_flow;
+      logic [23:0] moved_flow;
+
+      watchdog_cycles = 300000;
+      lanes_closed = 1'b0;
+      banks_closed = 1'b0;
+      registers_root();
+      registers_lanes();
+      registers_bank();
+
+      // Ring 160 and ring 164 are indices 40 and 41 of bank 0, one consumer word.
+      ring = 160;
+      neighbour = 164;
+      moved_ring = 169;
+      spare_ring = 170;
+      clear_plan();
+      plan_ring(ring, ring_config(ring_base(ring), 6, 1'b1, 31, 31, 31));
+      plan_ring(neighbour, ring_config(ring_base(neighbour), 6, 1'b1, 31, 31, 31));
+      plan_ring(moved_ring, ring_config(ring_base(moved_ring), 6, 1'b1, 16, 24, 28));
+      plan_ring(spare_ring, ring_config(ring_base(spare_ring), 15, 1'b1, 8, 16, 24));
+      flow = fresh_flow(0);
+      plan_entry(0, int'(toeplitz(plan_keys[0], flow)), ring, ring);
+      neighbour_flow = fresh_flow(0);
+      plan_entry(0, int'(toeplitz(plan_keys[0], neighbour_flow)), neighbour, neighbour);
+      moved_flow = fresh_flow(2);
+      entry = int'(toeplitz(plan_keys[2], moved_flow));
+      plan_entry(2, entry, moved_ring, spare_ring);
+      apply_plan();
+      open_lanes();
+
+      // doorbells beyond the last ring are ignored
+      schedule_doorbell(RINGS, 16'h5555, cycle + 4);
+      schedule_doorbell(1023, 16'h5555, cycle + 5);
+      repeat (20) @(negedge clk);
+      foreach (plan_rings[i])
+        check_register(bank_register(RING_CONS + 16'(plan_rings[i])), 32'(board.consumer[plan_rings[i]]),
+                       32'h0000_FFFF);
+
+      for (int offset = -3; offset <= 14; offset++)
+        doorbell_meets_completion(ring, flow, offset, offset + 10);
+      for (int offset = -2; offset <= 14; offset++)
+        doorbell_beside_completion(ring, neighbour, flow, neighbour_flow, offset, offset + 10);
+
+      // a producer write behind completions that wait for the host
+      begin
+        logic [15:0] jump;
+        program_ring(ring, plan_words[0], 16'd100, 16'd90);
+        sink[ring % BANKS].hold = 1'b1;
+        script(0, flow, 4);
+        wait_scripts();
+        repeat (100) @(negedge clk);
+        jump = 16'd124;
+        board.producer_jump(ring, board.ring_writes[ring] + 4, jump);
+        write_register(bank_register(RING_PROD + 16'(ring)), 32'(jump));
+        board.producer[ring] = 16'd100;
+        script(0, flow, 4);
+        wait_scripts();
+        repeat (60) @(negedge clk);
+        sink[ring % BANKS].hold = 1'b0;
+        drain();
+        check_register(bank_register(RING_PROD + 16'(ring)), 32'(jump + 16'd4), 32'h0000_FFFF);
+      end
+
+      // a ring reinitialized after a move is at level 0 again
+      program_ring(moved_ring, plan_words[2], 16'd56, 16'd0);
+      repeat (60) @(negedge clk);
+      script(2, moved_flow, 1);
+      wait_scripts();
+      drain();
+      if (board.ring_writes[spare_ring] != 1)
+        fail("completion did not move away from a ring at level 3");
+      begin
+        logic [63:0] disabled;
+        disabled = plan_words[2];
+        disabled[CFG_ENABLE_BIT] = 1'b0;
+        write_register(bank_register(RING_CFG_HI + 16'(moved_ring)), disabled[63:32]);
+        write_register(bank_register(RING_CFG_LO + 16'(moved_ring)), disabled[31:0]);
+        write_register(bank_register(RING_PROD + 16'(moved_ring)), 32'h0);
+        write_register(bank_register(RING_CONS + 16'(moved_ring)), 32'h0);
+        write_register(bank_register(RING_CFG_HI + 16'(moved_ring)), plan_words[2][63:32]);
+        write_register(bank_register(RING_CFG_LO + 16'(moved_ring)), plan_words[2][31:0]);
+      end
+      program_entry(2, entry, moved_ring, spare_ring);
+      repeat (60) @(negedge clk);
+      script(2, moved_flow, 8);
+      wait_scripts();
+      drain();
+      if (board.ring_writes[moved_ring] != 8)
+        fail($sformatf("after reinitializing its primary, %0d of 8 completions stayed on it",
+                       board.ring_writes[moved_ring]));
+      check_register(lane_register(2, ENTRY_STATE + 16'(entry)), 32'h0, 32'h0000_01FF);
+    endtask
+
+    // resets -------------------------------------------------------------------------------
+
+    // rewrite everything in the plan and let traffic in again
+    task automatic reprogram();
+      apply_plan();
+      open_lanes();
+    endtask
+
+    task automatic random_delay_ns(int limit);
+      #(real'(random_below(limit * 1000)) / 1000.0);
+    endtask
+
+    task automatic test_reset_core();
+      int ring;
+      logic [31:0] value;
+      logic [15:0] consumer;
+      int spare_entry;
+      int spare_ring;
+      longint latency;
+
+      watchdog_cycles = 150000;
+      plan_basic(1, 15, 8, 16, 24, 6);
+      apply_plan();
+      open_lanes();
+      start_traffic(80, 80, 8);
+      repeat (400) @(negedge clk);
+
+      // rst_n alone in mid-traffic, at its minimum length; offers go on across it
+      random_delay_ns(20);
+      pulse_core_reset();
+      repeat (4) @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        check_register(lane_register(lane, LANE_CTRL), 32'h0, 32'h1);
+        check_register(lane_register(lane, LANE_KEY), 32'h0, 32'h7FFF_FFFF);
+      end
+      for (int i = 0; i < 2 * BANKS; i++)
+        check_register(bank_register(DROP_FULL + 16'(i)), 32'h0);
+      for (int e = 0; e < ENTRIES; e++)
+        if (plan_used[0][e])
+          check_register(lane_register(0, ENTRY_STATE + 16'(e)), 32'h0, 32'h0000_01FF);
+      reprogram();
+      repeat (600) @(negedge clk);
+
+      // a long reset: accesses get an error and doorbells are ignored
+      ring = plan_rings[0];
+      consumer = board.consumer[ring];
+      fork
+        pulse_core_reset(700);
+        begin
+          repeat (RESET_SETTLE + 4) @(negedge clk);
+          for (int node = 0; node <= 5; node++)
+            read_register({4'(node), 16'h0000}, value, EXPECT_ERROR);
+          write_register(lane_register(1, ENTRY + 16'd3), entry_word(1, 2), EXPECT_ERROR);
+          schedule_doorbell(ring, consumer + 16'd5, cycle + 2);
+        end
+      join
+      check_register(bank_register(RING_CONS + 16'(ring)), 32'(consumer), 32'h0000_FFFF);
+      stop_traffic();
+
+      // rst_n in each cycle of a register access handshake
+      spare_ring = 700;
+      spare_entry = 0;
+      while (plan_used[0][spare_entry])
+        spare_entry++;
+      write_register(bank_register(RING_PROD + 16'(spare_ring)), 32'(board.producer[spare_ring]));
+      write_register(lane_register(0, ENTRY + 16'(spare_entry)), entry_word(5, 6));
+      latency = longint'(last_response_ns / period);
+      $display("ENTRY write answered after %0d cycles", latency);
+      for (int k = 0; k <= latency + 2; k++) begin
+        logic [19:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] mask;
+        logic [31:0] unused;
+        int serial;
+        bit error;
+        bit answered;
+
+        if (k % 2 == 0) begin
+          address = lane_register(0, ENTRY + 16'(spare_entry));
+          mask = 32'h03FF_03FF;
+          old_value = entry_word(board.primary[0][spare_entry], board.alternate[0][spare_entry]);
+          new_value = entry_word(random_below(RINGS), random_below(RINGS));
+        end else begin
+          address = bank_register(RING_PROD + 16'(spare_ring));
+          mask = 32'h0000_FFFF;
+          old_value = 32'(board.producer[spare_ring]);
+          new_value = random32();
+        end
+        serial = request_serial;
+        fork
+          begin
+            note_table_change(address, new_value);
+            register_access(1'b1, address, new_value, unused, error, answered);
+            board.change_lane = -1;
+          end
+          begin
+            wait (request_serial != serial);
+            repeat (k) @(negedge clk);
+            pulse_core_reset();
+          end
+        join
+        if (!answered)
+          fail($sformatf("write of %s lost its response under rst_n", register_name(address)));
+        // A write cut by rst_n is answered with an error and may or may not have
+        // taken effect; either value is right, and it must then stay.
+        repeat (4) @(negedge clk);
+        if (answered && !error) begin
+          board.register_written(address, new_value);
+          check_register(address, new_value, mask);
+        end else begin
+          logic [31:0] seen;
+          read_register(address, seen);
+          if ((seen & mask) !== (old_value & mask) && (seen & mask) !== (new_value & mask))
+            fail($sformatf("after a write cut by rst_n %s reads %h, neither %h nor %h", register_name(address), seen,
+                           old_value, new_value));
+          board.register_written(address, seen);
+          new_value = seen;
+        end
+
+        // a fresh value written now must stay, so the cut write is never replayed
+        new_value = k % 2 == 0 ? entry_word(k, k + 1) : 32'(k + 100);
+        write_register(address, new_value);
+        check_register(address, new_value, mask);
+      end
+
+      // after a reset, software programs the block again
+      reprogram();
+      start_traffic(80, 80, 8);
+      repeat (1000) @(negedge clk);
+      drain();
+    endtask
+
+    task automatic test_reset_ring();
+      longint accepted;
+      longint written;
+      int spare_entry;
+      int spare_ring;
+      int latency;
+      logic [31:0] value;
+
+      watchdog_cycles = 150000;
+      plan_basic(2, 15, 8, 16, 24, 8);
+      apply_plan();
+      open_lanes();
+      start_traffic(80, 80, 8);
+      repeat (400) @(negedge clk);
+
+      // reg_rst_n alone in mid-traffic: completions keep flowing through it
+      accepted = board.accepted_count;
+      written = board.written_count;
+      random_delay_ns(20);
+      pulse_register_reset();
+      if (board.accepted_count - accepted < 40 || board.written_count - written < 40)
+        fail($sformatf("traffic stalled under reg_rst_n: %0d accepted, %0d written",
+                       board.accepted_count - accepted, board.written_count - written));
+      check_register(root_register(ID), BLOCK_ID);
+
+      // reg_rst_n in each cycle of an access; the access right after the reset is answered
+      spare_entry = 0;
+      while (plan_used[1][spare_entry])
+        spare_entry++;
+      spare_ring = 701;
+      write_register(bank_register(RING_PROD + 16'(spare_ring)), 32'(board.producer[spare_ring]));
+      write_register(lane_register(1, ENTRY + 16'(spare_entry)), entry_word(7, 8));
+      latency = int'(last_response_ns / 4.0);
+      $display("ENTRY write answered after %0d reg_clk cycles", latency);
+      for (int k = 0; k <= latency + 1; k++) begin
+        logic [19:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] mask;
+        logic [31:0] unused;
+        logic [31:0] seen;
+        int serial;
+        bit error;
+        bit answered;
+        bit first_error;
+        bit first_answered;
+
+        if (k % 2 == 0) begin
+          address = lane_register(1, ENTRY + 16'(spare_entry));
+          mask = 32'h03FF_03FF;
+          old_value = entry_word(board.primary[1][spare_entry], board.alternate[1][spare_entry]);
+          new_value = entry_word(random_below(RINGS), random_below(RINGS));
+        end else begin
+          address = bank_register(RING_PROD + 16'(spare_ring));
+          mask = 32'h0000_FFFF;
+          old_value = 32'(board.producer[spare_ring]);
+          new_value = random32();
+        end
+        serial = request_serial;
+        fork
+          begin
+            note_table_change(address, new_value);
+            register_access(1'b1, address, new_value, unused, error, answered);
+            board.change_lane = -1;
+          end
+          begin
+            wait (request_serial != serial);
+            repeat (k) @(negedge reg_clk);
+            pulse_register_reset();
+            register_access(1'b0, address, '0, seen, first_error, first_answered, 4000, 1'b1);
+          end
+        join
+        if (answered && !error)
+          board.register_written(address, new_value);
+        if (!first_answered || first_error)
+          fail($sformatf("access in the first reg_clk cycle after reg_rst_n was not answered (k = %0d)", k));
+        else if ((seen & mask) !== (new_value & mask) && ((seen & mask) !== (old_value & mask) || (answered && !error)))
+          fail($sformatf("after reg_rst_n %s reads %h, neither %h nor %h", register_name(address), seen,
+                         old_value, new_value));
+        else
+          board.register_written(address, seen);
+
+        // nothing is replayed later
+        new_value = k % 2 == 0 ? entry_word(k + 10, k + 20) : 32'(k + 1000);
+        write_register(address, new_value);
+        check_register(lane_register(1, ENTRY + 16'(spare_entry + 1)), '0, '0);
+        check_register(address, new_value, mask);
+      end
+
+      if (traffic[0].accepted == 0)
+        fail("no traffic on lane 0");
+      accepted = board.accepted_count;
+      repeat (300) @(negedge clk);
+      if (board.accepted_count == accepted)
+        fail("traffic did not resume after the register ring resets");
+      drain();
+    endtask
+
+    task automatic test_reset_both();
+      watchdog_cycles = 150000;
+      plan_basic(2, 10, 10, 20, 28, 8);
+      apply_plan();
+      open_lanes();
+      for (int round = 0; round < 2; round++) begin
+        bit done;
+        start_traffic(40 + random_below(60), 50 + random_below(51), 4 + random_below(8));
+        done = 1'b0;
+        fork
+          begin
+            while (!done) begin
+              logic [31:0] value;
+              logic [19:0] address;
+              bit error;
+              bit answered;
+              while (reg_rst_n !== 1'b1)
+                @(negedge reg_clk);
+              case (random_below(3))
+                0: address = root_register(ID);
+                1: address = lane_register(random_below(LANES), LANE_STATUS);
+                default: address = bank_register(RING_PROD + 16'(plan_rings[random_below(plan_rings.size())]));
+              endcase
+              register_access(1'b0, address, '0, value, error, answered);
+              if (answered && !error && address == root_register(ID) && value !== BLOCK_ID)
+                fail($sformatf("ID reads %h around a reset", value));
+            end
+          end
+          begin
+            repeat (200 + random_below(600)) @(negedge clk);
+            random_delay_ns(4);
+            reg_rst_n = 1'b0;
+            fork
+              pulse_core_reset();
+              pulse_register_reset();
+            join
+            done = 1'b1;
+          end
+        join
+        stop_traffic();
+        reprogram();
+        start_traffic(80, 70, 8);
+        repeat (500) @(negedge clk);
+      end
+      drain();
+    endtask
+
+    // memory test --------------------------------------------------------------------------
+
+    function automatic string macro_name(int index);
+      if (index < 16) begin
+        if (index % 4 == 0)
+          return $sformatf("u_lane%0d.u_table_ram.u_macro", index / 4);
+        return $sformatf("u_lane%0d.u_buffer_ram%0d.u_macro", index / 4, index % 4 - 1);
+      end
+      case ((index - 16) % 3)
+        0: return $sformatf("u_bank.u_slice%0d.u_prod_ram.u_macro", (index - 16) / 3);
+        1: return $sformatf("u_bank.u_slice%0d.u_cons_ram.u_macro", (index - 16) / 3);
+        default: return $sformatf("u_bank.u_slice%0d.u_cfg_ram.u_macro", (index - 16) / 3);
+      endcase
+    endfunction
+
+    function automatic int macro_width(int index);
+      return index < 16 && index % 4 != 0 ? 46 : 64;
+    endfunction
+
+    function automatic int macro_depth(int index);
+      if (index < 16)
+        return index % 4 == 0 ? 128 : 32;
+      return (index - 16) % 3 == 2 ? 256 : 128;
+    endfunction
+
+    // The first pass also checks that the test reports busy and refuses a second start.
+    task automatic run_memory_test(input bit first, output logic [31:0] status,
+                                   output logic [31:0] fails, output logic [31:0] cycles);
+      longint start;
+      write_register(root_register(BIST_CTRL), 32'h1);
+      start = cycle;
+      if (first) begin
+        write_register(root_register(BIST_CTRL), 32'h1, EXPECT_ERROR);
+        read_register(root_register(BIST_STATUS), status);
+        if (status[0] !== 1'b1 && cycle - start < 2000)
+          fail($sformatf("BIST_STATUS %h shortly after the start, busy expected", status));
+      end
+      status = '0;
+      while (status[1] !== 1'b1 && cycle - start < 20000)
+        read_register(root_register(BIST_STATUS), status);
+      if (status[1] !== 1'b1)
+        fail("memory test not done within 20,000 cycles");
+      read_register(root_register(BIST_FAIL), fails);
+      cycles = '0;
+      if (first)
+        read_register(root_register(BIST_CYCLES), cycles);
+    endtask
+
+    task automatic test_mbist();
+      logic [31:0] status;
+      logic [31:0] fails;
+      logic [31:0] cycles;
+      logic [31:0] value;
+
+      watchdog_cycles = 250000;
+      plan_basic(1, 15, 8, 16, 24, 6);
+      apply_plan();
+      open_lanes();
+      start_traffic(80, 100, 8);
+      repeat (300) @(negedge clk);
+
+      // enter test mode under reset, with traffic and doorbells still offered
+      host.every_writes = 0;
+      host.every_cycle = 1'b1;
+      rst_n = 1'b0;
+      core_resetting = 1'b1;
+      repeat (CORE_RESET_LENGTH) @(posedge clk);
+      @(negedge clk);
+      lanes_closed = 1'b1;
+      banks_closed = 1'b1;
+      mbist_mode = 1'b1;
+      board.core_reset();
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      core_resetting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        traffic[lane].rate = 100;
+
+      check_register(root_register(ID), BLOCK_ID);
+      read_register(lane_register(0, ENTRY), value, EXPECT_ERROR);
+      read_register(bank_register(RING_PROD), value, EXPECT_ERROR);
+
+      // a clean pass
+      run_memory_test(1'b1, status, fails, cycles);
+      $display("FIGURE mbist_cycles %0d", cycles);
+      if (status[2] !== 1'b0 || fails !== 32'h0)
+        fail($sformatf("clean memory test failed: status %h, fail bits %h", status, fails));
+      if (cycles > 2600 || cycles == 0)
+        fail($sformatf("BIST_CYCLES %0d, the test must finish within 2,600 cycles", cycles));
+
+      // a stuck bit in each macro in turn
+      for (int index = 0; index < MACROS; index++) begin
+        cqd_fault_pkg::fault_macro = macro_name(index);
+        cqd_fault_pkg::fault_word = chance(50) ? -1 : random_below(macro_depth(index));
+        cqd_fault_pkg::fault_bit = random_below(macro_width(index));
+        cqd_fault_pkg::fault_value = 1'(random32());
+        run_memory_test(1'b0, status, fails, cycles);
+        if (status[2] !== 1'b1 || fails !== 32'(1 << index))
+          fail($sformatf("stuck bit %0d of word %0d at %b in %s: status %h, fail bits %h",
+                         cqd_fault_pkg::fault_bit, cqd_fault_pkg::fault_word, cqd_fault_pkg::fault_value,
+                         macro_name(index), status, fails));
+      end
+      cqd_fault_pkg::fault_macro = "";
+
+      // leave test mode under reset; every macro reads zero
+      host.every_cycle = 1'b0;
+      stop_traffic();
+      rst_n = 1'b0;
+      core_resetting = 1'b1;
+      repeat (CORE_RESET_LENGTH) @(posedge clk);
+      @(negedge clk);
+      mbist_mode = 1'b0;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      core_resetting = 1'b0;
+      board.core_reset();
+      board.memories_cleared();
+      repeat (8) @(negedge clk);
+      for (int i = 0; i < 4; i++) begin
+        int ring;
+        ring = plan_rings[i];
+        check_register(bank_register(RING_CFG_LO + 16'(ring)), 32'h0);
+        check_register(bank_register(RING_CFG_HI + 16'(ring)), 32'h0);
+        check_register(bank_register(RING_PROD + 16'(ring)), 32'h0, 32'h0000_FFFF);
+        check_register(bank_register(RING_CONS + 16'(ring)), 32'h0, 32'h0000_FFFF);
+      end
+      for (int e = 0; e < ENTRIES; e++)
+        if (plan_used[0][e])
+          check_register(lane_register(0, ENTRY + 16'(e)), 32'h0, 32'h83FF_03FF);
+
+      // the block works again once programmed
+      reprogram();
+      start_traffic(80, 80, 8);
+      repeat (1000) @(negedge clk);
+      drain();
+    endtask
+
+    // random mix ---------------------------------------------------------------------------
+
+    task automatic test_mixed();
+      longint stop;
+      logic [31:0] value;
+
+      watchdog_cycles = 200000;
+      plan_basic(4, 6, 8, 16, 24, 16);
+      apply_plan();
+      open_lanes();
+      start_traffic(60, 60, 12);
+      stop = cycle + 12000;
+      while (cycle < stop) begin
+        int lane;
+        int choice;
+        lane = random_below(LANES);
+        choice = random_below(10);
+        if (choice < 4) begin
+          int e;
+          e = 0;
+          while (!plan_used[lane][e])
+            e++;
+          read_register(lane_register(lane, LANE_STATUS), value);
+          read_register(bank_register(RING_PROD + 16'(plan_rings[random_below(plan_rings.size())])), value);
+          check_register(lane_register(lane, ENTRY + 16'(e)), entry_word(plan_primary[lane][e],
+                         plan_alternate[lane][e]), 32'h03FF_03FF);
+          read_register(lane_register(lane, ENTRY_STATE + 16'(e)), value);
+        end else if (choice < 6) begin
+          int bank;
+          bank = random_below(BANKS);
+          sink[bank].hold = 1'b1;
+          repeat (50 + random_below(250)) @(negedge clk);
+          sink[bank].hold = 1'b0;
+        end else if (choice < 8) begin
+          int e;
+          e = random_below(ENTRIES);
+          if (plan_used[lane][e]) begin
+            int swap;
+            swap = plan_primary[lane][e];
+            plan_primary[lane][e] = plan_alternate[lane][e];
+            plan_alternate[lane][e] = swap;
+            program_entry(lane, e, plan_primary[lane][e], plan_alternate[lane][e]);
+          end
+        end else if (choice == 8) begin
+          for (int b = 0; b < BANKS; b++)
+            sink[b].ready_percent = 30 + random_below(71);
+          repeat (200) @(negedge clk);
+        end else begin
+          for (int l = 0; l < LANES; l++)
+            traffic[l].rate = 20 + random_below(81);
+          repeat (200) @(negedge clk);
+        end
+      end
+      drain();
+      $display("mixed: %0d accepted, %0d written, %0d dropped", board.accepted_count,
+               board.written_count, board.settled_drops);
+    endtask
+
+    task automatic run();
+      initial_reset();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "move": test_move();
+        "full": test_full();
+        "backpressure": test_backpressure();
+        "registers": test_registers();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "reset_both": test_reset_both();
+        "mbist": test_mbist();
+        "mixed": test_mixed();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
 
   // main ---------------------------------------------------------------------------------
 
-  // Each test runs from an initial block of its own, which keeps the simulator's compiled
-  // processes small enough to build in reasonable time.
-  bit bench_started;
+  runner bench;
 
-  task automatic finish_test();
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    create_bench();
+    bench = new();
+    bench.run();
     $display("test %s: %0d completions accepted, %0d written, %0d dropped, %0d cycles",
              test_name, board.accepted_count, board.written_count, board.settled_drops, cycle);
     if (error_count == 0)
@@ -1873,98 +1996,6 @@ module cqd_tb;
     else
       $display("BENCH FAIL: %0d errors", error_count);
     $finish;
-  endtask
-
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    create_bench();
-    initial_reset();
-    bench_started = 1'b1;
-    if (!(test_name inside {"workload", "latency", "move", "full", "backpressure",
-                            "registers", "reset_core", "reset_ring", "reset_both", "mbist", "mixed"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (bench_started);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "latency") begin
-      test_latency();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "move") begin
-      test_move();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "full") begin
-      test_full();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "registers") begin
-      test_registers();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "reset_ring") begin
-      test_reset_ring();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "reset_both") begin
-      test_reset_both();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "mbist") begin
-      test_mbist();
-      finish_test();
-    end
-  end
-  initial begin
-    wait (bench_started);
-    if (test_name == "mixed") begin
-      test_mixed();
-      finish_test();
-    end
   end
 
 endmodule

@@ -27,11 +27,8 @@ module cqd_tb_source
       from_script = 1'b1;
       return board.offer(lane, chosen);
     end
-    if (plan.script_flow.size() == 0 && (plan.any_flow || plan.pool.size() > 0) && chance(plan.rate)) begin
-      if (plan.any_flow)
-        chosen = 24'(random32());
-      else
-        chosen = plan.pool[random_below(plan.pool.size())];
+    if (plan.script_flow.size() == 0 && plan.pool.size() > 0 && chance(plan.rate)) begin
+      chosen = plan.pool[random_below(plan.pool.size())];
       return board.offer(lane, chosen);
     end
     return null;
