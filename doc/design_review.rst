@@ -174,8 +174,8 @@ models of ``make model``.
      - The issue logic holds such an operation back one cycle, so the
        producer macro is never read at a word being written. The model
        checks the equivalent forwarding of whole words.
-     - Slice pipeline model; ``workload`` and ``mixed`` (random rings, no
-       directed case yet)
+     - Slice pipeline model; ``full`` (an X, Y, Z, X mix in which two of
+       the rings share a producer word)
    * - P4
      - A ring configured with enable 1 before its indices are written is
        recomputed from stale indices. In hardware the wrong level is
@@ -184,3 +184,14 @@ models of ``make model``.
      - low
      - The specification gives the programming order (enable last).
      - Every testbench run programs rings in that order
+   * - P5
+     - Found by the testbench: with eight rings a bank laid out in adjacent
+       pairs, which share producer and consumer words, the one-cycle waits
+       of P3 and of the doorbell hold-back cut the sustained rate to 3.32
+       completions a cycle (3.70 with no pairs, 3.64 with 32 rings a bank).
+     - medium
+     - None in this version. Forwarding whole producer words, as the slice
+       pipeline model does, would remove the producer half of the loss. The
+       workload run uses 32 rings a bank, and the README lists the weakness.
+     - ``workload`` (32 rings a bank); the eight-ring case was a trial run
+       only
