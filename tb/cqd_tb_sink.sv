@@ -26,8 +26,10 @@ module cqd_tb_sink
     valid_since = 0;
     forever begin
       @(negedge clk);
-      if (sink[bank] != null) begin
-        if (outputs_checked && $isunknown(valid))
+      // Nothing is judged or taken before the first reset has acted, since a
+      // gate netlist starts from an arbitrary state.
+      if (sink[bank] != null && outputs_checked) begin
+        if ($isunknown(valid))
           fail($sformatf("rw%0d_valid is unknown", bank));
         if (banks_closed && valid === 1'b1)
           fail($sformatf("rw%0d_valid is high while the bank must be closed", bank));

@@ -40,13 +40,10 @@ module fakeram_256x64 (
   // stuck-at fault on read
   function automatic logic [WIDTH-1:0] read_word(input int address);
     logic [WIDTH-1:0] word;
-    int suffix_start;
     word = memory[address];
     if (cqd_fault_pkg::fault_macro != checked_macro) begin
       checked_macro = cqd_fault_pkg::fault_macro;
-      suffix_start = instance_path.len() - checked_macro.len();
-      faulty_macro = checked_macro.len() > 0 && suffix_start >= 0
-                     && instance_path.substr(suffix_start, instance_path.len() - 1) == checked_macro;
+      faulty_macro = cqd_fault_pkg::names_macro(instance_path, checked_macro);
     end
     if (faulty_macro && (cqd_fault_pkg::fault_word < 0 || cqd_fault_pkg::fault_word == address)
         && cqd_fault_pkg::fault_bit >= 0 && cqd_fault_pkg::fault_bit < WIDTH) begin
