@@ -18,7 +18,7 @@ all: layout
 # them. make ci runs them all and fails at the end if one failed.
 CI_STEPS := $(addprefix ci-function-,$(LEVELS)) ci-bank-flow ci-equivalence \
   $(addprefix ci-early-,$(LEVELS)) ci-floorplan check-floorplan-fault \
-  check-reset-unknown check-reset-unknown-fault
+  check-reset-unknown check-reset-unknown-fault ci-mutants
 CI_DIR := build/ci
 
 .PHONY: ci ci-steps ci-mutants $(CI_STEPS)
@@ -35,8 +35,12 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench --out $(CI_DIR)/function_$* \
 	  > $(CI_DIR)/function_$*.log 2>&1; status=$$?; tail -3 $(CI_DIR)/function_$*.log; exit $$status
 
+# Mutants over the whole design, from the top's bench. Survivors that are
+# not yet answered stand in signoff/pending, so the verdict is then OPEN.
 ci-mutants:
-	signoff run signoff/cqd_top.toml -j $(JOBS) --only mutants --out $(CI_DIR)/mutants
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/cqd_top.toml -j $(JOBS) --only mutants --out $(CI_DIR)/mutants \
+	  > $(CI_DIR)/mutants.log 2>&1; status=$$?; tail -3 $(CI_DIR)/mutants.log; exit $$status
 
 # The bank partition through global placement, then its logs and a
 # session of its own on the placed database
