@@ -49,3 +49,33 @@ area without macros.
      - not routed
      - not routed
      - 1,406
+   * - `Route and lane sign-off <route_and_lane_signoff.rst>`_
+     - 49fc688
+     - ``cqd_lane``
+     - GDS; whole sign-off
+     - +64.6 (sign-off +75.6)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (router)
+     - 4,154
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS
+     - +37.5
+     - 0
+     - +1.7
+     - 0
+     - not read
+     - 11,995
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS
+     - +68.9
+     - 0
+     - +4.7
+     - 0
+     - not read
+     - 1,466
