@@ -44,10 +44,13 @@ if {[llength $blocks] == 0} {
   set stack_height [expr {4 * $lane_height + 3 * $channel}]
   set core_width [expr {$lane_width + 2 * $channel + $column_width + $bank_width}]
   set core_height [expr {max($stack_height, $bank_height)}]
-  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-  set margin_x [snap $die_margin $site_width]
-  set margin_y [snap $die_margin $row_height]
+  # Partitions stand on a grid of 0.432 by 2.16 um, where their pins meet
+  # the top's tracks (see the macro placement), so the core and its
+  # margins are whole steps of it.
+  set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+  set core_height [expr {ceil($core_height / 2.16) * 2.16}]
+  set margin_x [expr {ceil($die_margin / 0.432) * 0.432}]
+  set margin_y [expr {ceil($die_margin / 2.16) * 2.16}]
   set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
   set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 }

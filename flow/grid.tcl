@@ -36,10 +36,12 @@ if {[llength $blocks] == 0} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
+  # The default via arrays above M5 break the cut spacing rules of V6 to
+  # V8, so their cuts keep a wider pitch.
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8}
-  add_pdn_connect -grid core -layers {M8 M9}
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # Partitions are fed from M9 down to their M6 pins, which run parallel
   # to M8. The core grid leaves M8 out over them, so each carries its own
@@ -47,8 +49,8 @@ if {[llength $blocks] == 0} {
   # of the grid only through the bumps on M9.
   define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [list {*}$blocks] -halo 0
   add_pdn_stripe -grid blocks -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
-  add_pdn_connect -grid blocks -layers {M6 M9}
-  add_pdn_connect -grid blocks -layers {M8 M9}
+  add_pdn_connect -grid blocks -layers {M6 M9} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid blocks -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
 pdngen
 

@@ -1,4 +1,4 @@
-# Layout picture from the placed DEF
+# Layout picture from a stage's DEF
 
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)/$level
@@ -15,7 +15,8 @@ source flow/$level.tcl
 foreach block $blocks {
   read_lef $::env(BUILD_DIR)/$block/$block.lef
 }
-read_def $build/place.def
+set stage $::env(STAGE)
+read_def $build/$stage.def
 
 # The viewer only draws inside its own event loop, so the picture is taken
 # by a script handed to it.
@@ -24,5 +25,5 @@ set steps {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
 }
-append steps "save_image -width 1600 $build/place.png\n"
+append steps "save_image -width 1600 $build/$stage.png\n"
 gui::show $steps false

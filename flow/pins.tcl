@@ -48,13 +48,25 @@ proc pins_on {region names} {
   lappend ::placed {*}$names
 }
 
-# Scan ports run in bit order along their edge, as the chains take them.
 proc scan_ports {region} {
-  foreach port {scan_in scan_out} {
-    set names [port_bits "$port*"]
-    pins_on $region $names
-    set_io_pin_constraint -pin_names $names -group -order
+  pins_on $region [concat [port_bits scan_in*] [port_bits scan_out*]]
+}
+
+# M5 pins placed by hand, on an M5 track and clear of the partition's M5
+# straps (see below)
+proc free_track {x} {
+  set x [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}]
+  while {fmod($x, 5.4) >= 0.14 && fmod($x, 5.4) <= 0.65} {
+    set x [expr {$x - 0.048}]
   }
+  return $x
+}
+
+proc put_pin {name x edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set y [expr {$edge eq "top" ? [microns [$die yMax]] : 0.0}]
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
+  lappend ::placed $name
 }
 
 proc span {edge low high} {
@@ -66,9 +78,29 @@ switch $level {
     # Completions enter west; the ring passes north to south down the
     # stack; test ports go south; the rest faces the top's column.
     pins_on left:* [port_bits cpl_*]
-    pins_on top:* [port_bits rr_in_*]
-    scan_ports bottom:*
-    pins_on bottom:* [concat [port_bits rr_out_*] [port_bits scan_en]]
+
+    # In the top, the ring runs straight down the stack across the
+    # channels: each rr_out bit stands under its rr_in bit, near the east
+    # end. The top reaches the scan ports from M7 over the lanes, and its
+    # vias down to M5 need room, so chain N's ports stand apart in the
+    # Nth stretch of the south edge, near the chain's own stripe.
+    set width [microns [[[ord::get_db_block] getDieArea] xMax]]
+    set x [expr {$width - 2.0}]
+    foreach name [port_bits rr_in_*] {
+      set x [free_track $x]
+      put_pin $name $x top
+      put_pin [string map {rr_in_ rr_out_} $name] $x bottom
+      set x [expr {$x - 0.192}]
+    }
+    set chains [port_bits scan_in*]
+    set stretch [expr {$width / [llength $chains]}]
+    foreach name $chains {
+      regexp {\[(\d+)\]} $name -> bit
+      set centre [expr {($bit + 0.5) * $stretch}]
+      put_pin $name [free_track [expr {$centre - 0.192}]] bottom
+      put_pin [string map {scan_in scan_out} $name] [free_track [expr {$centre + 0.192}]] bottom
+    }
+    pins_on bottom:* [port_bits scan_en]
     pins_on right:* [port_bits *]
   }
   cqd_bank {
@@ -83,9 +115,17 @@ switch $level {
       pins_on [span right $low $high] [slice_bits {rw_valid rw_addr rw_data rw_ready} $slice]
     }
     pins_on [span right [expr {$middle - 8}] [expr {$middle + 8}]] [port_bits db_*]
-    scan_ports bottom:*
-    pins_on bottom:* [concat [port_bits rr_in_*] [port_bits scan_en]]
-    pins_on top:* [port_bits rr_out_*]
+
+    # The partition fills the top's height, so its north and south edges
+    # face only the die margin. The ring and scan therefore face the
+    # column too, about the channels between the slices: the ring enters
+    # between slices 2 and 3, with scan, and leaves between slices 0 and 1.
+    set south_gap [span left [expr {$core_top - 3 * $slice_pitch - 8}] \
+      [expr {$core_top - 2 * $slice_pitch - $slice_height + 8}]]
+    set north_gap [span left [expr {$core_top - $slice_pitch}] [expr {$core_top - $slice_height}]]
+    scan_ports $south_gap
+    pins_on $south_gap [concat [port_bits rr_in_*] [port_bits scan_en]]
+    pins_on $north_gap [port_bits rr_out_*]
     pins_on [span left [expr {$middle - 12}] [expr {$middle + 12}]] [port_bits *]
   }
   cqd_top {
@@ -110,6 +150,21 @@ switch $level {
   }
 }
 
-place_pins -hor_layers M4 -ver_layers M5
+# In a partition, pins on M5 keep clear of the M5 strap pairs of the grid,
+# which lie 0.24 to 0.55 um into each 5.4 um of the core and reach its
+# edge rows. Their vias down to the rails would short a pin beside them.
+# The top's straps end inside its margin.
+set strap_gaps {}
+if {[llength $blocks] == 0} {
+  set core_left [microns [$core xMin]]
+  set die_right [microns [[[ord::get_db_block] getDieArea] xMax]]
+  for {set x [expr {$core_left + 0.14}]} {$x < $die_right} {set x [expr {$x + 5.4}]} {
+    foreach edge {top bottom} {
+      lappend strap_gaps -exclude [span $edge $x [expr {$x + 0.51}]]
+    }
+  }
+}
+
+place_pins -hor_layers M4 -ver_layers M5 {*}$strap_gaps
 
 save_stage pins

@@ -13,6 +13,9 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
+if {![info exists corners]} {
+  set corners [list $corner]
+}
 source flow/$level.tcl
 
 # Technology and cells
@@ -24,21 +27,37 @@ foreach macro {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
 
-# Corner, slow unless a timing view asks for another
-set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+# Corners
+# One corner, slow unless a timing view asks for another. Stages from the
+# clock tree on load the slow and fast corners together, for setup and hold.
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+proc read_corner_liberty {corner path} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $corner $path
+  } else {
+    read_liberty $path
   }
 }
-foreach macro {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach lib_corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $lib_corner]
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_corner_liberty $lib_corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64} {
+    read_corner_liberty $lib_corner $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # Hardened partitions
 foreach block $blocks {
   read_lef $::env(BUILD_DIR)/$block/$block.lef
-  read_liberty $::env(BUILD_DIR)/$block/${block}_$corner.lib
+  foreach lib_corner $corners {
+    read_corner_liberty $lib_corner $::env(BUILD_DIR)/$block/${block}_$lib_corner.lib
+  }
 }
 
 # Mode constraints, layers, wire estimate and cells kept out of repair
@@ -50,24 +69,53 @@ proc read_mode_constraints {} {
   set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  # The platform gives the top's M8 and M9 mesh no resistance.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # The layout frees the static test pins from the mode's case analysis, so
 # that function and memory test are repaired together and scan_en gets a
-# buffer tree. Their own paths are cut, as they never switch in either
-# mode.
+# buffer tree. Their own paths are cut for setup, as they never switch in
+# either mode. Shift mode leaves mbist_mode free, so its hold is kept.
+#
+# A partition's inputs keep 15 ps of hold beyond their budget. The top's
+# tree meets the partition's registers only within about that much, and
+# the nets that run straight from a top port or another partition take no
+# repair there.
 proc read_constraints {} {
   read_mode_constraints
   if {$::mode ne "shift"} {
     unset_case_analysis [get_ports {scan_en mbist_mode}]
-    set_false_path -from [get_ports {scan_en mbist_mode}]
+    set_false_path -from [get_ports scan_en]
+    set_false_path -setup -from [get_ports mbist_mode]
+  }
+  if {[llength $::blocks] == 0} {
+    set ring {}
+    set data {}
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      if {[string match rr_in_* $name] || $name eq "reg_rst_n"} {
+        lappend ring $port
+      } elseif {$name ne "scan_en"} {
+        lappend data $port
+      }
+    }
+    set_input_delay -min -15 {*}[at_mean_arrival clk] $data
+    set_input_delay -min -15 {*}[at_mean_arrival reg_clk] $ring
   }
 }
 
 # Stage databases
+# Port budgets follow the clock tree once it is built (see the constraints).
+set placement_stages {floorplan macros pins grid scan global_place stitch repair place}
 proc load_stage {stage} {
   read_db $::build/$stage.odb
+  set ::clock_tree_built [expr {$stage ni $::placement_stages}]
   read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {stage} {
@@ -97,4 +145,17 @@ proc macros_matching {pattern} {
 proc size_of {inst} {
   set master [$inst getMaster]
   list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# Worst slack and total negative slack of each loaded corner, in ps
+proc report_corners {{channel stdout}} {
+  foreach scene [sta::scenes] {
+    set line [format "corner %-5s" [$scene name]]
+    foreach {check label} {max setup min hold} {
+      append line [format "  %s worst %7.1f TNS %9.1f" $label \
+        [expr {[sta::worst_slack_scene $scene $check] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e12}]]
+    }
+    puts $channel $line
+  }
 }
