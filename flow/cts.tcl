@@ -100,7 +100,9 @@ dict for {key pins} $macro_pins {
   }
   set name "clkbuf_[string map {. _} [$macro getName]]"
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  # The net must not share the buffer's name: netlist readers refuse a
+  # cell and a wire of one name.
+  set net [odb::dbNet_create $block "clk_[string map {. _} [$macro getName]]"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
