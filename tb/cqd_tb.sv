@@ -327,6 +327,9 @@ module cqd_tb;
       request_time = $realtime;
       request_serial++;
       @(negedge reg_clk);
+      // A request that meets reg_rst_n low at its edge is never answered.
+      if (reg_rst_n !== 1'b1)
+        request_abandoned = 1'b1;
       rr_in_valid = 1'b0;
       rr_in_write = 1'(random32());
       rr_in_error = 1'(random32());
