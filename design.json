@@ -75,13 +75,13 @@
       "+test=move",
       "+test=full",
       "+test=backpressure",
-      "+test=registers",
-      "+test=reset_core",
+      "+test=registers +reg_period_ns=1",
+      "+test=reset_core +reg_period_ns=1",
       "+test=reset_ring",
       "+test=reset_both +seed=7",
       "+test=mbist",
       "+test=mixed +seed=2",
-      "+test=mixed +seed=5"
+      "+test=sweep +reg_period_ns=1"
     ]
   },
   "spec": "doc/interface.rst",

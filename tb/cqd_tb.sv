@@ -17,6 +17,7 @@ module cqd_tb;
   string test_name = "workload";
   int seed = 1;
   real period = 1.0;
+  real register_period = 4.0;
   longint watchdog_cycles = 100000;
 
   // clocks
@@ -35,10 +36,12 @@ module cqd_tb;
 
   // reg_clk keeps an odd phase to clk, so their edges never meet
   initial begin
+    if (!$value$plusargs("reg_period_ns=%f", register_period))
+      register_period = 4.0;
     #1.3;
     forever begin
       reg_clk = ~reg_clk;
-      #2.0;
+      #(register_period / 2.0);
     end
   end
 
@@ -754,7 +757,7 @@ module cqd_tb;
     task automatic check_access_bound(realtime idle_ns, int ring, string load);
       logic [31:0] value;
       realtime bound;
-      bound = idle_ns + 64.0 * period + 2 * 4.0;
+      bound = idle_ns + 64.0 * period + 2 * register_period;
       read_register(bank_register(RING_CFG_LO + 16'(ring)), value);
       if (last_response_ns > bound)
         fail($sformatf("RING_CFG_LO read under %s took %0.1f ns, bound %0.1f ns", load, last_response_ns, bound));
@@ -1125,7 +1128,7 @@ module cqd_tb;
         disabled[CFG_ENABLE_BIT] = 1'b0;
         write_register(bank_register(RING_CFG_HI + 16'(full_ring)), disabled[63:32]);
         write_register(bank_register(RING_CFG_LO + 16'(full_ring)), disabled[31:0]);
-        bound = idle_ns + 64.0 * period + 2 * 4.0;
+        bound = idle_ns + 64.0 * period + 2 * register_period;
         $display("disabling write took %0.1f ns under drops, %0.1f ns idle", last_response_ns, idle_ns);
         if (last_response_ns > bound)
           fail($sformatf("disabling write took %0.1f ns, bound %0.1f ns", last_response_ns, bound));
@@ -1653,7 +1656,7 @@ module cqd_tb;
       spare_ring = 701;
       write_register(bank_register(RING_PROD + 16'(spare_ring)), 32'(board.producer[spare_ring]));
       write_register(lane_register(1, ENTRY + 16'(spare_entry)), entry_word(7, 8));
-      latency = int'(last_response_ns / 4.0);
+      latency = int'(last_response_ns / register_period);
       $display("ENTRY write answered after %0d reg_clk cycles", latency);
       for (int k = 0; k <= latency + 1; k++) begin
         logic [19:0] address;
@@ -1735,14 +1738,18 @@ module cqd_tb;
               logic [19:0] address;
               bit error;
               bit answered;
-              while (reg_rst_n !== 1'b1)
-                @(negedge reg_clk);
               case (random_below(3))
                 0: address = root_register(ID);
                 1: address = lane_register(random_below(LANES), LANE_STATUS);
                 default: address = bank_register(RING_PROD + 16'(plan_rings[random_below(plan_rings.size())]));
               endcase
-              register_access(1'b0, address, '0, value, error, answered);
+
+              // Check the reset at the edge that sends the request, since a request sent
+              // while reg_rst_n is low is never answered.
+              @(negedge reg_clk);
+              while (reg_rst_n !== 1'b1)
+                @(negedge reg_clk);
+              register_access(1'b0, address, '0, value, error, answered, 4000, 1'b1);
               if (answered && !error && address == root_register(ID) && value !== BLOCK_ID)
                 fail($sformatf("ID reads %h around a reset", value));
             end
@@ -1791,6 +1798,21 @@ module cqd_tb;
       return (index - 16) % 3 == 2 ? 256 : 128;
     endfunction
 
+    // mbist_mode changes only under rst_n, two cycles before its release
+    task automatic set_test_mode(bit mode);
+      rst_n = 1'b0;
+      core_resetting = 1'b1;
+      repeat (CORE_RESET_LENGTH) @(posedge clk);
+      @(negedge clk);
+      lanes_closed = 1'b1;
+      banks_closed = 1'b1;
+      mbist_mode = mode;
+      board.core_reset();
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      core_resetting = 1'b0;
+    endtask
+
     // The first pass also checks that the test reports busy and refuses a second start.
     task automatic run_memory_test(input bit first, output logic [31:0] status,
                                    output logic [31:0] fails, output logic [31:0] cycles);
@@ -1830,17 +1852,7 @@ module cqd_tb;
       // enter test mode under reset, with traffic and doorbells still offered
       host.every_writes = 0;
       host.every_cycle = 1'b1;
-      rst_n = 1'b0;
-      core_resetting = 1'b1;
-      repeat (CORE_RESET_LENGTH) @(posedge clk);
-      @(negedge clk);
-      lanes_closed = 1'b1;
-      banks_closed = 1'b1;
-      mbist_mode = 1'b1;
-      board.core_reset();
-      repeat (2) @(negedge clk);
-      rst_n = 1'b1;
-      core_resetting = 1'b0;
+      set_test_mode(1'b1);
       for (int lane = 0; lane < LANES; lane++)
         traffic[lane].rate = 100;
 
@@ -1873,15 +1885,7 @@ module cqd_tb;
       // leave test mode under reset; every macro reads zero
       host.every_cycle = 1'b0;
       stop_traffic();
-      rst_n = 1'b0;
-      core_resetting = 1'b1;
-      repeat (CORE_RESET_LENGTH) @(posedge clk);
-      @(negedge clk);
-      mbist_mode = 1'b0;
-      repeat (2) @(negedge clk);
-      rst_n = 1'b1;
-      core_resetting = 1'b0;
-      board.core_reset();
+      set_test_mode(1'b0);
       board.memories_cleared();
       repeat (8) @(negedge clk);
       for (int i = 0; i < 4; i++) begin
@@ -1901,6 +1905,217 @@ module cqd_tb;
       start_traffic(80, 80, 8);
       repeat (1000) @(negedge clk);
       drain();
+    endtask
+
+    // every entry and every ring ----------------------------------------------------------
+
+    // Rings of 64 slots with all thresholds at 1 are at level 3 from two completions on.
+    // The waits cover the recomputes that a step or a round of doorbells leaves queued.
+    localparam int STEP_SETTLE = 150;
+    localparam int DOORBELL_SETTLE = 300;
+
+    bit sweep_select[LANES][ENTRIES];
+    logic [23:0] sweep_flows[LANES][ENTRIES];
+
+    // Two table layouts per lane. Over both, the entries of a lane name all 768 rings and
+    // every entry retires from all four banks. The lanes start 192 rings apart.
+    function automatic int sweep_ring(int lane, int layout, int entry, bit alternate);
+      int ring;
+      ring = 192 * lane + entry;
+      if (layout == 0)
+        ring += alternate ? 258 : 0;
+      else
+        ring += alternate ? 255 : 513;
+      return ring % RINGS;
+    endfunction
+
+    // one flow per entry of each lane
+    function automatic void sweep_find_flows();
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit found[ENTRIES];
+        int count;
+        count = 0;
+        foreach (found[e])
+          found[e] = 1'b0;
+        for (int tries = 0; tries < 100000 && count < ENTRIES; tries++) begin
+          logic [23:0] flow;
+          int entry;
+          flow = 24'(random32());
+          entry = int'(toeplitz(plan_keys[lane], flow));
+          if (!found[entry]) begin
+            found[entry] = 1'b1;
+            sweep_flows[lane][entry] = flow;
+            count++;
+          end
+        end
+        if (count < ENTRIES)
+          fail($sformatf("key %h of lane %0d reaches only %0d entries", plan_keys[lane], lane, count));
+      end
+    endfunction
+
+    task automatic sweep_program(int lane, int layout);
+      for (int e = 0; e < ENTRIES; e++) begin
+        program_entry(lane, e, sweep_ring(lane, layout, e, 1'b0), sweep_ring(lane, layout, e, 1'b1));
+        sweep_select[lane][e] = 1'b0;
+      end
+    endtask
+
+    task automatic sweep_doorbells(int rings[$]);
+      longint target;
+      target = cycle + 2;
+      foreach (rings[i])
+        schedule_doorbell(rings[i], board.producer[rings[i]], target + i);
+      while (host.script_ring.size() > 0)
+        @(negedge clk);
+      repeat (DOORBELL_SETTLE) @(negedge clk);
+    endtask
+
+    // One completion on every entry of the lane, or two back to back, which both stay.
+    // Each entry has its own pair of rings, so the ring of every completion follows from
+    // the levels before the step, and the write count of every ring is checked. With
+    // `hold` the host first holds back all writes, so that the lane's buffer fills up.
+    task automatic sweep_step(int lane, int layout, bit hold, string what, int repeats = 1,
+                              bit mirrors_cleared = 1'b0);
+      longint previous[RINGS];
+      int expected[RINGS];
+      int wrong;
+      longint start;
+
+      foreach (previous[r]) begin
+        previous[r] = board.ring_writes[r];
+        expected[r] = 0;
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        int ring;
+        ring = sweep_ring(lane, layout, e, sweep_select[lane][e]);
+        if (!mirrors_cleared && ring_level(board.ring_word[ring], board.producer[ring], board.consumer[ring]) == 3) begin
+          sweep_select[lane][e] = !sweep_select[lane][e];
+          ring = sweep_ring(lane, layout, e, sweep_select[lane][e]);
+        end
+        expected[ring] += repeats;
+      end
+
+      foreach (sink[bank])
+        sink[bank].hold = hold;
+      for (int e = 0; e < ENTRIES; e++)
+        script(lane, sweep_flows[lane][e], repeats);
+      if (hold) begin
+        repeat (200) @(negedge clk);
+        foreach (sink[bank])
+          sink[bank].hold = 1'b0;
+      end
+      wait_scripts();
+      start = cycle;
+      while (board.outstanding.num() > 0 && cycle - start < 2000)
+        @(negedge clk);
+      repeat (STEP_SETTLE) @(negedge clk);
+
+      wrong = 0;
+      foreach (previous[r])
+        if (board.ring_writes[r] - previous[r] != expected[r]) begin
+          if (wrong < 4)
+            fail($sformatf("sweep of lane %0d, layout %0d, %s: ring %0d took %0d completions, expected %0d",
+                           lane, layout, what, r, board.ring_writes[r] - previous[r], expected[r]));
+          wrong++;
+        end
+    endtask
+
+    // The rings of every entry go up to level 3 and back. The primary moves at level 3
+    // and its doorbell, seen through the recompute queue, brings it back to level 0.
+    task automatic sweep_lane(int lane, int layout);
+      int primaries[$];
+      int both[$];
+      for (int e = 0; e < ENTRIES; e++) begin
+        primaries.push_back(sweep_ring(lane, layout, e, 1'b0));
+        both.push_back(sweep_ring(lane, layout, e, 1'b0));
+        both.push_back(sweep_ring(lane, layout, e, 1'b1));
+      end
+      sweep_step(lane, layout, 1'b1, "primary to level 3", 2);
+      sweep_step(lane, layout, 1'b0, "move to the alternate");
+      sweep_doorbells(primaries);
+      sweep_step(lane, layout, 1'b0, "alternate to level 3");
+      sweep_step(lane, layout, 1'b0, "move back");
+      sweep_step(lane, layout, 1'b0, "stay on the emptied primary");
+      sweep_doorbells(both);
+    endtask
+
+    // A consumer write waits for a doorbell stream to its bank to pause.
+    task automatic sweep_consumer_under_doorbells();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int stream_ring;
+        int ring;
+        logic [15:0] value;
+        stream_ring = 4 * random_below(RINGS / BANKS) + bank;
+        ring = (stream_ring + 4 * (2 + random_below(RINGS / BANKS - 4))) % RINGS;
+        value = board.producer[ring] - 16'd1;
+        for (int i = 0; i < 400; i++)
+          schedule_doorbell(stream_ring, board.producer[stream_ring], cycle + 2 + i);
+        write_register(bank_register(RING_CONS + 16'(ring)), 32'(value));
+        check_register(bank_register(RING_CONS + 16'(ring)), 32'(value), 32'h0000_FFFF);
+        while (host.script_ring.size() > 0)
+          @(negedge clk);
+        schedule_doorbell(ring, board.producer[ring], cycle + 2);
+        repeat (20) @(negedge clk);
+      end
+    endtask
+
+    task automatic test_sweep();
+      logic [31:0] status;
+      logic [31:0] fails;
+      logic [31:0] cycles;
+      int emptied[$];
+
+      watchdog_cycles = 400000;
+      clear_plan();
+      sweep_find_flows();
+
+      // the memory test leaves every macro at zero, so each ring needs one write
+      set_test_mode(1'b1);
+      run_memory_test(1'b0, status, fails, cycles);
+      if (status[2] !== 1'b0 || fails !== 32'h0)
+        fail($sformatf("memory test failed: status %h, fail bits %h", status, fails));
+      set_test_mode(1'b0);
+      board.memories_cleared();
+      repeat (8) @(negedge clk);
+      for (int ring = 0; ring < RINGS; ring++)
+        commit_config(ring, ring_config(ring_base(ring), 6, 1'b1, 1, 1, 1));
+      for (int lane = 0; lane < LANES; lane++)
+        write_register(lane_register(lane, LANE_KEY), 32'(plan_keys[lane]));
+      open_lanes();
+      sweep_consumer_under_doorbells();
+
+      // A failed step leaves the levels unknown, so the run stops there.
+      for (int layout = 0; layout < 2; layout++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          sweep_program(lane, layout);
+          sweep_lane(lane, layout);
+          if (error_count > 0)
+            return;
+        end
+
+      // mirrors after rst_n
+      // Lanes 0 and 2 raise disjoint sets of rings to level 3 in every mirror. The
+      // primaries of lanes 1 and 3 are disjoint too and are not recomputed between rst_n
+      // and their first completion, so only a mirror that kept its level moves one. The
+      // SRAMs keep their contents, so the rings are not programmed again.
+      for (int lane = 0; lane < LANES; lane += 2)
+        sweep_step(lane, 1, 1'b0, "level 3 before rst_n", 2);
+      pulse_core_reset();
+      repeat (8) @(negedge clk);
+      foreach (sweep_select[lane, e])
+        sweep_select[lane][e] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        write_register(lane_register(lane, LANE_KEY), 32'(plan_keys[lane]));
+      open_lanes();
+      for (int lane = 1; lane < LANES; lane += 2)
+        sweep_step(lane, 1, 1'b0, "first completion after rst_n", 1, 1'b1);
+      for (int ring = 0; ring < RINGS; ring++)
+        emptied.push_back(ring);
+      sweep_doorbells(emptied);
+      for (int lane = 0; lane < LANES; lane += 2)
+        sweep_step(lane, 1, 1'b0, "after rst_n");
+      if (error_count == 0)
+        drain();
     endtask
 
     // random mix ---------------------------------------------------------------------------
@@ -1975,6 +2190,7 @@ module cqd_tb;
         "reset_both": test_reset_both();
         "mbist": test_mbist();
         "mixed": test_mixed();
+        "sweep": test_sweep();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
