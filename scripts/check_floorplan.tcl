@@ -302,7 +302,9 @@ check "pin sides" {
       }
       lappend rules [list db_* east [list [expr {$middle - 8}] [expr {$middle + 8}]]]
       lappend rules {rec_* west} {alloc_* west} {occ_* west} {ret_* west} {rw_* east}
-      lappend rules {rr_in_* south} {scan_* south} {rr_out_* north}
+      # The partition fills the die's height, so the ring and scan face the
+      # column, in the channels between slices.
+      lappend rules {rr_in_* west} {scan_* west} {rr_out_* west}
       lappend rules [list * west [list [expr {$middle - 12}] [expr {$middle + 12}]]]
     }
     cqd_top {
