@@ -11,6 +11,10 @@ set top_layer M7
 set channel 12.0
 set column_width 32.0
 set die_margin 2.0
+# Rows on the west, east and south edges hold the buffers of the ports
+# that lead straight into a partition. Narrower rows beside a partition
+# get no taps.
+set port_rows 16.5
 
 # macros
 set macro_halo 2.0

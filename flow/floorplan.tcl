@@ -42,12 +42,13 @@ if {[llength $blocks] == 0} {
   set bank_width [microns [$bank getWidth]]
   set bank_height [microns [$bank getHeight]]
   set stack_height [expr {4 * $lane_height + 3 * $channel}]
-  set core_width [expr {$lane_width + 2 * $channel + $column_width + $bank_width}]
-  set core_height [expr {max($stack_height, $bank_height)}]
+  set core_width [expr {$lane_width + 2 * $channel + $column_width + $bank_width + 2 * $port_rows}]
+  set core_height [expr {max($stack_height, $bank_height) + $port_rows}]
   # Partitions stand on a grid of 0.432 by 2.16 um, where their pins meet
   # the top's tracks (see the macro placement), so the core and its
-  # margins are whole steps of it.
-  set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+  # margins are whole steps of it. The width goes a step down, so that
+  # the channels beside the column come out no wider than planned.
+  set core_width [expr {(floor($core_width / 0.432) - 1) * 0.432}]
   set core_height [expr {ceil($core_height / 2.16) * 2.16}]
   set margin_x [expr {ceil($die_margin / 0.432) * 0.432}]
   set margin_y [expr {ceil($die_margin / 2.16) * 2.16}]
