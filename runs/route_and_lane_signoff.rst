@@ -76,3 +76,36 @@ What was not run: the bank and the top have not had a whole sign-off run yet.
 The bank's check run (slack, electrical, clocks) found three hold buffers over
 the slew limit in shift mode. All timing rests on the SRAMs' typical-only
 views, so SRAM paths are estimates.
+
+Top floorplan with port rows
+----------------------------
+
+The first routed top had 1,367 ports wired straight into partition pins
+with no buffer, and its channels beside the column measured 12.08 um. The
+next run gave the top 16.5 um of rows on its west, east and south edges for
+the port buffers and rounded the core a site step narrower. Sign-off's slack,
+electrical and clocks checks then passed on every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup / hold (ps)
+     - Clock skew (ps)
+     - Die (um)
+   * - ``cqd_lane``
+     - +75.6 / +6.7
+     - 20.9
+     - 153.4 x 48.9
+   * - ``cqd_bank``
+     - +39.2 / +1.3
+     - 21.4
+     - 103.1 x 231.9
+   * - ``cqd_top``
+     - +49.6 / +6.7
+     - 10.7
+     - 349.1 x 254.9
+
+The die grows from about 317 by 238 um to 349 by 255 um (1.37:1). Hold in the
+bank at the fast corner is thin (1.3 ps), and about 17,000 hold buffers sit
+mostly on scan inputs. DRC, LVS, power and IR were not run on this layout.

@@ -79,3 +79,13 @@ area without macros.
      - 0
      - not read
      - 1,466
+   * - Top port rows (same record)
+     - 49fc688
+     - ``cqd_top``
+     - GDS; slack, electrical, clocks
+     - +49.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,543
