@@ -616,7 +616,7 @@ places (16 of 146 bits and 8 of 183 bits in each slice). The longest chain,
 Floorplan
 ---------
 
-The die is about 316 um by 236 um (1.34:1), wider east-west. Completions enter
+The die is 349.1 um by 254.9 um (1.37:1), wider east-west. Completions enter
 on the west and ring writes leave on the east, and the floorplan follows the
 data from west to east.
 
@@ -635,21 +635,25 @@ channel, lane to column                      12
 top column                                   32
 channel, column to bank                      12
 bank partition                               103.09
-core                                         312.45
-die, with about 2 um of margin each side     316.5
+port-buffer rows, west and east              2 x 16.5
+core, on the placement grid                  345.2
+die, with about 2 um of margin each side     349.1
 ===========================================  ======
 
 The height is four 48.87 um lanes and three 12 um channels, which makes
 4 x 48.87 + 3 x 12 = 231.5 um. The bank partition is 231.93 um high (859 rows), just above the
-stack, and with about 2 um of margin above and below the die is 236 um high.
+stack. A further 16.5 um of rows along the south edge, like those on the west
+and east, holds the buffers of the top's ports that lead into a partition, and
+with about 2 um of margin the die is 254.9 um high.
 The floorplan script rounds the core and the margins up to its placement grid,
 which can add a micron or two. No channel is wider than the specification's
 12 um.
 
 The partition heights were set from the cell areas of the first placement,
 which put the die at about 334 by 236 um (1.41:1). The widths now follow the
-smaller cell areas of the synthesis of commit 49fc688, and the die comes to
-1.34:1 against the requirement's about 1.4:1.
+smaller cell areas of the synthesis of commit 49fc688. The port-buffer rows,
+added once the first routed top showed 1,367 unbuffered ports, bring the die to
+1.37:1 against the requirement's about 1.4:1.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
