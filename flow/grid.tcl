@@ -16,18 +16,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 if {[llength $blocks] == 0} {
   # Partition grid, pins on M6 for the top to strap
+  # The M5 straps stand 2.7 um apart, so that no M2 rail runs more than
+  # 1.35 um to a via up. At 5.4 um the rails took most of the 1% share.
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # SRAM rails (M4) strapped by the M5 straps that cross them
-  define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+  # SRAM rails (M4) strapped by M5 straps of their own
+  # A register file draws several milliwatts through rails only 6 um long,
+  # which one strap of the core grid crossed. The grid has no halo, so the
+  # core straps reach the macro and the rails beside it keep their vias.
+  define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
 } else {
   # Top grid: rails and M5 straps where the top has rows, mesh on M8 and M9
   define_pdn_grid -name core -voltage_domains CORE -pins M9
