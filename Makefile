@@ -9,7 +9,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
 
-.PHONY: all model signoff clean
+.PHONY: all model signoff handoff clean
 
 all: layout
 
@@ -84,6 +84,90 @@ endef
 check-floorplan-fault: build/cqd_lane/place.odb
 	$(call floorplan_fault,SETTINGS=tests/cases/floorplan/cqd_lane_utilization.tcl,FAIL cqd_lane utilization setting: 0.80)
 	$(call floorplan_fault,SCAN_CHAINS=tests/cases/floorplan/cqd_lane_long_chain.txt,FAIL cqd_lane scan chain description: .*lists 600 flops. above 500)
+
+# Sign-off
+# Every level is rebuilt to GDS and signed off one at a time, then the
+# project's own checks run. Each level's report stays in build/signoff.
+SIGNOFF_DIR := build/signoff
+OWN_CHECKS := check-scan check-reset-unknown check-flat-timing check-physical check-ir-share
+
+signoff: layout handoff
+	@mkdir -p $(SIGNOFF_DIR); failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1 || failed=1; \
+	  echo "$$level: $$(tail -1 $(SIGNOFF_DIR)/$$level.log)"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 && echo "$$check: PASS" \
+	    || { echo "$$check: FAIL (see $(SIGNOFF_DIR)/$$check.log)"; failed=1; }; \
+	done; exit $$failed
+
+# Hand-off views
+# GDS, abstract, timing views, netlist, parasitics and constraints of every
+# level, and the scan chain description of the whole block
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typical fast
+handoff_views = $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/$(1)/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+	@mkdir -p $(HANDOFF_DIR)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level/constraints; \
+	  cp $(BUILD_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp $(BUILD_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp $(BUILD_DIR)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD_DIR)/$$level/$${level}_$$corner.lib $(BUILD_DIR)/$$level/$${level}_$$corner.spef $(HANDOFF_DIR)/$$level/; \
+	  done; \
+	  cp $(CONSTRAINTS)/$$level/*.sdc $(HANDOFF_DIR)/$$level/constraints/; \
+	done
+	$(CHECK_PYTHON) scripts/scan_description.py --build $(BUILD_DIR) --out $(HANDOFF_DIR)/scan_chains.txt
+	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# Physical targets that sign-off does not judge: routed utilization,
+# threshold voltage and channels of each level, and the chip's IR drop
+
+PHYSICAL_CHECK = $(OPENROAD) scripts/physical_targets.tcl
+IR_SHARE_CHECK = $(CHECK_PYTHON) scripts/ir_share.py
+
+# Bad inputs and the line each must give
+PHYSICAL_CHANNEL_CASE := LEVEL=cqd_top DEF=tests/cases/physical/cqd_top_wide_channel.def
+PHYSICAL_CHANNEL_LINE := FAIL cqd_top plain channels: widest 20.00 um \(u_lane1 to u_lane2\), at most 12.0 um
+PHYSICAL_SLVT_CASE := LEVEL=cqd_lane DEF=tests/cases/physical/cqd_lane_slvt.def
+PHYSICAL_SLVT_LINE := FAIL cqd_lane SLVT share: 40.0 % \(4 SLVT, 6 LVT of 10 cells\), at most 35.0 %
+PHYSICAL_UTILIZATION_CASE := LEVEL=cqd_lane DEF=tests/cases/physical/cqd_lane_no_rows.def
+PHYSICAL_UTILIZATION_LINE := FAIL cqd_lane routed utilization: cannot measure: tests/cases/physical/cqd_lane_no_rows.def has no rows
+IR_SHARE_CASES := --lane tests/cases/ir_share/cqd_lane.json --bank tests/cases/ir_share/cqd_bank.json
+IR_SHARE_OVER_CASE := $(IR_SHARE_CASES) --top tests/cases/ir_share/cqd_top_over.json
+IR_SHARE_OVER_LINE := FAIL chip IR drop VDD: 3.16 % \(cqd_bank and cqd_top\), at most 3 %
+IR_SHARE_MISSING_CASE := $(IR_SHARE_CASES) --top tests/cases/ir_share/cqd_top_no_vss.json
+IR_SHARE_MISSING_LINE := FAIL chip IR drop VSS: missing, cqd_top tests/cases/ir_share/cqd_top_no_vss.json: no drop for VSS
+IR_SHARE_POWER_CASE := $(IR_SHARE_CASES) --top tests/cases/ir_share/cqd_top_no_partition_power.json
+IR_SHARE_POWER_LINE := FAIL chip IR drop partition power: the top.s grid carries 0.0 mW, at least 225.7 mW wanted
+
+.PHONY: check-physical check-physical-fault check-ir-share check-ir-share-fault
+
+check-physical: $(foreach level,$(LEVELS),build/$(level)/final.odb)
+	@failed=0; for level in $(LEVELS); do \
+	  LEVEL=$$level $(PHYSICAL_CHECK) 2>&1 | grep -E '^(PASS|FAIL|cqd_|Error|\[ERROR)'; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	done; exit $$failed
+
+check-physical-fault:
+	$(call check_fault,$(PHYSICAL_CHANNEL_CASE) $(PHYSICAL_CHECK),$(PHYSICAL_CHANNEL_LINE))
+	$(call check_fault,$(PHYSICAL_SLVT_CASE) $(PHYSICAL_CHECK),$(PHYSICAL_SLVT_LINE))
+	$(call check_fault,$(PHYSICAL_UTILIZATION_CASE) $(PHYSICAL_CHECK),$(PHYSICAL_UTILIZATION_LINE))
+
+# The levels' reports are those of build/signoff, or of the runs that
+# IR_SHARE_REPORTS names, for example --lane build/runs/lane/report.json.
+check-ir-share:
+	$(IR_SHARE_CHECK) $(IR_SHARE_REPORTS)
+
+check-ir-share-fault:
+	$(call check_fault,$(IR_SHARE_CHECK) $(IR_SHARE_OVER_CASE),$(IR_SHARE_OVER_LINE))
+	$(call check_fault,$(IR_SHARE_CHECK) $(IR_SHARE_MISSING_CASE),$(IR_SHARE_MISSING_LINE))
+	$(call check_fault,$(IR_SHARE_CHECK) $(IR_SHARE_POWER_CASE),$(IR_SHARE_POWER_LINE))
 
 model:
 	$(MAKE) -C model model
