@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/setup.tcl
 
-load_stage route
+load_stage eco
 
 # Fill
 # Every gap in the rows takes a filler or decap cell, and the taps stay.
