@@ -8,7 +8,7 @@ LAYOUT_MODES := func mbist shift
 LAYOUT_CORNERS := slow typical fast
 LAYOUT_STEPS := floorplan:macros macros:pins pins:grid grid:scan scan:global_place \
   global_place:stitch stitch:repair repair:place place:cts cts:global_route \
-  global_route:route route:final
+  global_route:route route:eco eco:final
 LAYOUT_PICTURES := place final
 LAYOUT_REPORTS := place final
 
