@@ -1624,6 +1624,76 @@ module cqd_tb;
       drain();
     endtask
 
+    // reg_rst_n drops an entry write that waits for the host. The read sent in the
+    // first reg_clk cycle after the reset is served normally, whenever the dropped write
+    // ends, and the write may or may not have been performed.
+    task automatic ring_reset_under_waiting_write();
+      logic [23:0] flow;
+      int entry;
+      logic [19:0] address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] unused;
+      logic [31:0] key;
+      logic [31:0] seen;
+      bit error;
+      bit answered;
+      bit read_error;
+      bit read_answered;
+      int serial;
+
+      stop_traffic();
+      flow = plan_pool[0][0];
+      entry = int'(toeplitz(plan_keys[0], flow));
+      address = lane_register(0, ENTRY + 16'(entry));
+      old_value = entry_word(plan_primary[0][entry], plan_alternate[0][entry]);
+      new_value = entry_word(plan_alternate[0][entry], plan_primary[0][entry]);
+      foreach (sink[bank])
+        sink[bank].hold = 1'b1;
+      script(0, flow, 4);
+      wait_scripts();
+      repeat (50) @(negedge clk);
+
+      serial = request_serial;
+      fork
+        begin
+          note_table_change(address, new_value);
+          register_access(1'b1, address, new_value, unused, error, answered);
+        end
+        begin
+          wait (request_serial != serial);
+          repeat (200) @(negedge clk);
+          pulse_register_reset();
+          register_access(1'b0, lane_register(0, LANE_KEY), '0, key, read_error, read_answered, 4000, 1'b1);
+        end
+        begin
+          wait (request_serial != serial);
+          repeat (600) @(negedge clk);
+          foreach (sink[bank])
+            sink[bank].hold = 1'b0;
+        end
+      join
+      if (answered)
+        fail("an entry write dropped by reg_rst_n was answered");
+      if (!read_answered || read_error)
+        fail("the read after reg_rst_n dropped a waiting entry write was not served");
+      else if (key[30:0] !== plan_keys[0])
+        fail($sformatf("LANE_KEY read after reg_rst_n dropped a waiting entry write returned %h, key %h",
+                       key, plan_keys[0]));
+      repeat (100) @(negedge clk);
+      read_register(address, seen);
+      board.change_lane = -1;
+      if ((seen & 32'h03FF_03FF) !== old_value && (seen & 32'h03FF_03FF) !== new_value)
+        fail($sformatf("after reg_rst_n dropped its write, entry %0d reads %h, neither %h nor %h", entry, seen,
+                       old_value, new_value));
+      else begin
+        board.register_written(address, seen & 32'h03FF_03FF);
+        plan_primary[0][entry] = int'(seen[9:0]);
+        plan_alternate[0][entry] = int'(seen[25:16]);
+      end
+      start_traffic(80, 80, 8);
+    endtask
+
     task automatic test_reset_ring();
       longint accepted;
       longint written;
@@ -1712,6 +1782,7 @@ module cqd_tb;
         check_register(lane_register(1, ENTRY + 16'(spare_entry + 1)), '0, '0);
         check_register(address, new_value, mask);
       end
+      ring_reset_under_waiting_write();
 
       if (traffic[0].accepted == 0)
         fail("no traffic on lane 0");
@@ -1775,27 +1846,50 @@ module cqd_tb;
 
     // memory test --------------------------------------------------------------------------
 
-    function automatic string macro_name(int index);
-      if (index < 16) begin
-        if (index % 4 == 0)
-          return $sformatf("u_lane%0d.u_table_ram.u_macro", index / 4);
-        return $sformatf("u_lane%0d.u_buffer_ram%0d.u_macro", index / 4, index % 4 - 1);
-      end
-      case ((index - 16) % 3)
-        0: return $sformatf("u_bank.u_slice%0d.u_prod_ram.u_macro", (index - 16) / 3);
-        1: return $sformatf("u_bank.u_slice%0d.u_cons_ram.u_macro", (index - 16) / 3);
-        default: return $sformatf("u_bank.u_slice%0d.u_cfg_ram.u_macro", (index - 16) / 3);
+    // The macros form a grid: the rows are the partitions and the columns the kinds of
+    // macro. A fault in every macro of a row or of a column names each fail bit by the
+    // row and column it shows up in, in 15 passes instead of 28.
+    localparam int FAULT_GROUPS = LANES + BANKS + 4 + 3;
+
+    function automatic string fault_group_name(int group);
+      if (group < LANES)
+        return $sformatf("u_lane%0d.u_macro", group);
+      if (group < LANES + BANKS)
+        return $sformatf("u_bank.u_slice%0d.u_macro", group - LANES);
+      case (group - LANES - BANKS)
+        0: return "u_table_ram.u_macro";
+        1: return "u_buffer_ram0.u_macro";
+        2: return "u_buffer_ram1.u_macro";
+        3: return "u_buffer_ram2.u_macro";
+        4: return "u_bank.u_prod_ram.u_macro";
+        5: return "u_bank.u_cons_ram.u_macro";
+        default: return "u_bank.u_cfg_ram.u_macro";
       endcase
     endfunction
 
-    function automatic int macro_width(int index);
-      return index < 16 && index % 4 != 0 ? 46 : 64;
+    function automatic logic [31:0] fault_group_bits(int group);
+      logic [31:0] bits;
+      bits = '0;
+      if (group < LANES)
+        return 32'hF << (4 * group);
+      if (group < LANES + BANKS)
+        return 32'h7 << (16 + 3 * (group - LANES));
+      for (int k = 0; k < 4; k++) begin
+        if (group - LANES - BANKS < 4)
+          bits[4 * k + group - LANES - BANKS] = 1'b1;
+        else
+          bits[16 + 3 * k + group - LANES - BANKS - 4] = 1'b1;
+      end
+      return bits;
     endfunction
 
-    function automatic int macro_depth(int index);
-      if (index < 16)
-        return index % 4 == 0 ? 128 : 32;
-      return (index - 16) % 3 == 2 ? 256 : 128;
+    // the narrowest and shallowest macro of the group
+    function automatic int fault_group_width(int group);
+      return group < LANES || (group >= LANES + BANKS + 1 && group < LANES + BANKS + 4) ? 46 : 64;
+    endfunction
+
+    function automatic int fault_group_depth(int group);
+      return group < LANES || (group >= LANES + BANKS + 1 && group < LANES + BANKS + 4) ? 32 : 128;
     endfunction
 
     // mbist_mode changes only under rst_n, two cycles before its release
@@ -1868,17 +1962,17 @@ module cqd_tb;
       if (cycles > 2600 || cycles == 0)
         fail($sformatf("BIST_CYCLES %0d, the test must finish within 2,600 cycles", cycles));
 
-      // a stuck bit in each macro in turn
-      for (int index = 0; index < MACROS; index++) begin
-        cqd_fault_pkg::fault_macro = macro_name(index);
-        cqd_fault_pkg::fault_word = chance(50) ? -1 : random_below(macro_depth(index));
-        cqd_fault_pkg::fault_bit = random_below(macro_width(index));
+      // a stuck bit in each row and each column of macros
+      for (int group = 0; group < FAULT_GROUPS; group++) begin
+        cqd_fault_pkg::fault_macro = fault_group_name(group);
+        cqd_fault_pkg::fault_word = chance(50) ? -1 : random_below(fault_group_depth(group));
+        cqd_fault_pkg::fault_bit = random_below(fault_group_width(group));
         cqd_fault_pkg::fault_value = 1'(random32());
         run_memory_test(1'b0, status, fails, cycles);
-        if (status[2] !== 1'b1 || fails !== 32'(1 << index))
-          fail($sformatf("stuck bit %0d of word %0d at %b in %s: status %h, fail bits %h",
+        if (status[2] !== 1'b1 || fails !== fault_group_bits(group))
+          fail($sformatf("stuck bit %0d of word %0d at %b in every %s: status %h, fail bits %h, expected %h",
                          cqd_fault_pkg::fault_bit, cqd_fault_pkg::fault_word, cqd_fault_pkg::fault_value,
-                         macro_name(index), status, fails));
+                         fault_group_name(group), status, fails, fault_group_bits(group)));
       end
       cqd_fault_pkg::fault_macro = "";
 
@@ -1974,10 +2068,13 @@ module cqd_tb;
     // Each entry has its own pair of rings, so the ring of every completion follows from
     // the levels before the step, and the write count of every ring is checked. With
     // `hold` the host first holds back all writes, so that the lane's buffer fills up.
+    // With `percent` below 100 only a random share of the entries takes part. The entries
+    // come in a random order, so that neighbours in time seldom share a select bit.
     task automatic sweep_step(int lane, int layout, bit hold, string what, int repeats = 1,
-                              bit mirrors_cleared = 1'b0);
+                              bit mirrors_cleared = 1'b0, int percent = 100);
       longint previous[RINGS];
       int expected[RINGS];
+      int order[$];
       int wrong;
       longint start;
 
@@ -1987,6 +2084,9 @@ module cqd_tb;
       end
       for (int e = 0; e < ENTRIES; e++) begin
         int ring;
+        if (percent < 100 && !chance(percent))
+          continue;
+        order.push_back(e);
         ring = sweep_ring(lane, layout, e, sweep_select[lane][e]);
         if (!mirrors_cleared && ring_level(board.ring_word[ring], board.producer[ring], board.consumer[ring]) == 3) begin
           sweep_select[lane][e] = !sweep_select[lane][e];
@@ -1994,11 +2094,12 @@ module cqd_tb;
         end
         expected[ring] += repeats;
       end
+      order.shuffle();
 
       foreach (sink[bank])
         sink[bank].hold = hold;
-      for (int e = 0; e < ENTRIES; e++)
-        script(lane, sweep_flows[lane][e], repeats);
+      foreach (order[i])
+        script(lane, sweep_flows[lane][order[i]], repeats);
       if (hold) begin
         repeat (200) @(negedge clk);
         foreach (sink[bank])
@@ -2020,9 +2121,62 @@ module cqd_tb;
         end
     endtask
 
-    // The rings of every entry go up to level 3 and back. The primary moves at level 3
-    // and its doorbell, seen through the recompute queue, brings it back to level 0.
-    task automatic sweep_lane(int lane, int layout);
+    // Every entry in turn holds FILL_COUNT completions in flight, the most that one bank
+    // and the lane's buffer take together, so each count runs through its low six bits.
+    // Four entries with primaries in the four banks are filled at once, in pairs of two
+    // back to back, while the host holds back every write. All stay on their primaries,
+    // which end at level 3.
+    localparam int FILL_COUNT = 32;
+
+    task automatic sweep_fill(int lane, int layout);
+      longint previous[ENTRIES];
+      int fewest;
+      logic [31:0] state;
+
+      for (int e = 0; e < ENTRIES; e++)
+        previous[e] = board.ring_writes[sweep_ring(lane, layout, e, 1'b0)];
+      fewest = 4 * FILL_COUNT;
+      for (int first = 0; first < ENTRIES; first += BANKS) begin
+        longint accepted;
+        longint start;
+        accepted = traffic[lane].accepted;
+        foreach (sink[bank])
+          sink[bank].hold = 1'b1;
+        for (int k = 0; k < FILL_COUNT / 2; k++)
+          for (int e = first; e < first + BANKS; e++)
+            script(lane, sweep_flows[lane][e], 2);
+        start = cycle;
+        while (traffic[lane].accepted - accepted < 4 * FILL_COUNT && cycle - start < 300)
+          @(negedge clk);
+        if (traffic[lane].accepted - accepted < fewest)
+          fewest = int'(traffic[lane].accepted - accepted);
+
+        // the count of a held entry is what it has in flight
+        if (first == 0) begin
+          read_register(lane_register(lane, ENTRY_STATE + 16'(first)), state);
+          if (state[8:0] !== 9'(FILL_COUNT) && traffic[lane].accepted - accepted == 4 * FILL_COUNT)
+            fail($sformatf("ENTRY_STATE of entry %0d reads %h with %0d completions held", first, state, FILL_COUNT));
+        end
+        foreach (sink[bank])
+          sink[bank].hold = 1'b0;
+        wait_scripts();
+        start = cycle;
+        while (board.outstanding.num() > 0 && cycle - start < 2000)
+          @(negedge clk);
+      end
+      $display("fill of lane %0d: at least %0d of %0d completions held at once", lane, fewest, 4 * FILL_COUNT);
+      repeat (STEP_SETTLE) @(negedge clk);
+      for (int e = 0; e < ENTRIES; e++)
+        if (board.ring_writes[sweep_ring(lane, layout, e, 1'b0)] - previous[e] != FILL_COUNT)
+          fail($sformatf("fill of lane %0d: entry %0d put %0d of %0d completions on its primary", lane, e,
+                         board.ring_writes[sweep_ring(lane, layout, e, 1'b0)] - previous[e], FILL_COUNT));
+    endtask
+
+    // The rings of every entry go up to level 3 and back. A random half of the entries
+    // moves first, so that in the later steps neighbouring entries stay or move in
+    // different ways. A primary at level 3 is emptied by its doorbell, seen through the
+    // recompute queue, and brings its entry back.
+    task automatic sweep_lane(int lane, int layout, bit fill);
       int primaries[$];
       int both[$];
       for (int e = 0; e < ENTRIES; e++) begin
@@ -2030,12 +2184,15 @@ module cqd_tb;
         both.push_back(sweep_ring(lane, layout, e, 1'b0));
         both.push_back(sweep_ring(lane, layout, e, 1'b1));
       end
-      sweep_step(lane, layout, 1'b1, "primary to level 3", 2);
-      sweep_step(lane, layout, 1'b0, "move to the alternate");
+      if (fill)
+        sweep_fill(lane, layout);
+      else
+        sweep_step(lane, layout, 1'b1, "primary to level 3", 2);
+      sweep_step(lane, layout, 1'b0, "half moves to the alternate", 1, 1'b0, 50);
       sweep_doorbells(primaries);
-      sweep_step(lane, layout, 1'b0, "alternate to level 3");
-      sweep_step(lane, layout, 1'b0, "move back");
-      sweep_step(lane, layout, 1'b0, "stay on the emptied primary");
+      sweep_step(lane, layout, 1'b0, "each stays on its ring");
+      sweep_step(lane, layout, 1'b0, "moved half moves back");
+      sweep_step(lane, layout, 1'b0, "other half moves");
       sweep_doorbells(both);
     endtask
 
@@ -2088,7 +2245,7 @@ module cqd_tb;
       for (int layout = 0; layout < 2; layout++)
         for (int lane = 0; lane < LANES; lane++) begin
           sweep_program(lane, layout);
-          sweep_lane(lane, layout);
+          sweep_lane(lane, layout, layout == 0 && lane == 0);
           if (error_count > 0)
             return;
         end
