@@ -47,6 +47,15 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
+# memory test mode copies
+# The copies of the synchronized mbist_mode reach every SRAM mux across the
+# die. They change only while rst_n holds the functional logic and the
+# collars in reset, at least two cycles before these leave it: mbist_mode
+# must be stable for two clk cycles before rst_n rises, and both pass
+# synchronizers of equal depth. The testbench asserts the rule on mbist_mode.
+set_multicycle_path 2 -setup -from [get_cells {u_reset.test_mode*}]
+set_multicycle_path 1 -hold -from [get_cells {u_reset.test_mode*}]
+
 # port budgets
 # Budgets count from the registers' mean clock arrival, so the clock tree's
 # depth falls on neither side of a port. Hold is checked against 0.
