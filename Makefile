@@ -125,6 +125,21 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
 	$(CHECK_PYTHON) scripts/scan_description.py --build $(BUILD_DIR) --out $(HANDOFF_DIR)/scan_chains.txt
 	@echo "hand-off views in $(HANDOFF_DIR)"
 
+# Flat timing of the whole block with every partition copy's parasitics,
+# at both corners in every mode, with clock arrival at partition ports
+FLAT_CHECK = $(CHECK_PYTHON) scripts/flat_timing.py --build $(CHECK_BUILD)
+FLAT_FAULT_CASE := --corners slow --modes func --out $(CHECK_BUILD)/flat/fault \
+  --spef u_lane2 tests/cases/flat_lane_without_parasitics.spef
+FLAT_FAULT_LINE := FAIL slow func: [0-9]+ nets without parasitics beyond the clock ports, first u_lane2/
+
+.PHONY: check-flat-timing check-flat-timing-fault
+
+check-flat-timing: $(foreach level,$(LEVELS),build/$(level)/final.odb)
+	$(FLAT_CHECK)
+
+check-flat-timing-fault:
+	$(call check_fault,$(FLAT_CHECK) $(FLAT_FAULT_CASE),$(FLAT_FAULT_LINE))
+
 # Physical targets that sign-off does not judge: routed utilization,
 # threshold voltage and channels of each level, and the chip's IR drop
 
