@@ -28,7 +28,7 @@ GDS_ALLOW_EMPTY := fake.*
 netlist = $(BUILD_DIR)/synth/$(1)/netlist.v
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) NETLIST=$(call netlist,$(1)) CONSTRAINTS=$(CONSTRAINTS)
 level_blocks = $(if $(filter cqd_top,$(1)),$(LAYOUT_BLOCKS))
-level_inputs = flow/setup.tcl flow/$(1).tcl $(CONSTRAINTS)/$(1)/func.sdc \
+level_inputs = flow/setup.tcl flow/$(1).tcl $(sort $(wildcard $(CONSTRAINTS)/$(1)/*.sdc)) \
   $(foreach block,$(call level_blocks,$(1)),$(BUILD_DIR)/$(block)/$(block).lef \
     $(foreach corner,slow fast,$(BUILD_DIR)/$(block)/$(block)_$(corner).lib) \
     $(BUILD_DIR)/$(block)/$(block)_fast.latency)
