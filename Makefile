@@ -29,10 +29,10 @@ ci:
 ci-steps:
 	@echo $(CI_STEPS)
 
-# Function: lock, design and testbench of each level
+# Function: lock, design, testbench and coverage of each level
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench --out $(CI_DIR)/function_$* \
+	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,coverage --out $(CI_DIR)/function_$* \
 	  > $(CI_DIR)/function_$*.log 2>&1; status=$$?; tail -3 $(CI_DIR)/function_$*.log; exit $$status
 
 # Mutants over the whole design, from the top's bench. Survivors that are

@@ -655,6 +655,19 @@ smaller cell areas of the synthesis of commit 49fc688. The port-buffer rows,
 added once the first routed top showed 1,367 unbuffered ports, bring the die to
 1.37:1 against the requirement's about 1.4:1.
 
+Die outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 49fc688. The die outline that the starting
+utilizations give is 349.056 um by 254.880 um, so ``die_area_um2`` is 88,967.
+The width is the sum of the table above, with the lane and bank widths from
+their utilization (next section), the column set by routing, the two 12 um
+channels, the port-buffer rows and the margins, all rounded up to the
+placement grid by the floorplan script. The height is the bank partition's
+231.93 um, the south port-buffer rows (16.5 um) and the margins, on the same
+grid. These are the dimensions of the top's floorplan database from which
+sign-off reads the figure.
+
 Partition sizes
 ~~~~~~~~~~~~~~~
 
