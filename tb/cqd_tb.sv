@@ -274,6 +274,7 @@ module cqd_tb;
   // what the current test programs, kept so that it can be written again after a reset
   int plan_rings[$];
   logic [63:0] plan_words[$];
+  int plan_high[$];
   logic [30:0] plan_keys[LANES];
   bit plan_used[LANES][ENTRIES];
   int plan_primary[LANES][ENTRIES];
@@ -501,6 +502,7 @@ module cqd_tb;
     function automatic void clear_plan();
       plan_rings.delete();
       plan_words.delete();
+      plan_high.delete();
       for (int lane = 0; lane < LANES; lane++) begin
         plan_keys[lane] = 31'(random32()) | 31'h1;
         plan_pool[lane].delete();
@@ -509,9 +511,11 @@ module cqd_tb;
       end
     endfunction
 
-    function automatic void plan_ring(int ring, logic [63:0] word);
+    // `high`, unless negative, gives bits [15:12] of the ring's first index
+    function automatic void plan_ring(int ring, logic [63:0] word, int high = -1);
       plan_rings.push_back(ring);
       plan_words.push_back(word);
+      plan_high.push_back(high);
     endfunction
 
     function automatic void plan_entry(int lane, int entry, int primary, int alternate);
@@ -581,6 +585,8 @@ module cqd_tb;
       foreach (plan_rings[i]) begin
         logic [15:0] start;
         start = 16'(random32());
+        if (plan_high[i] >= 0)
+          start[15:12] = 4'(plan_high[i]);
         write_register(bank_register(RING_PROD + 16'(plan_rings[i])), 32'(start));
         write_register(bank_register(RING_CONS + 16'(plan_rings[i])), 32'(start));
       end
@@ -857,7 +863,28 @@ module cqd_tb;
       $display("FIGURE idle_latency_cycles %0d", worst);
       if (worst > 16)
         fail($sformatf("idle latency %0d cycles is over the limit of 16", worst));
+
+      // full queues
+      // Each round sends 27 completions to every bank while the host holds all writes,
+      // more than the bank's queues take. As 27 and 16 are coprime, the input queue is
+      // full with its oldest record in a different place in each of the 16 rounds.
+      for (int round = 0; round < 16; round++) begin
+        longint start;
+        foreach (sink[bank])
+          sink[bank].hold = 1'b1;
+        for (int bank = 0; bank < BANKS; bank++)
+          script((bank + round) % LANES, flows[(bank + round) % LANES][bank], 27);
+        repeat (80) @(negedge clk);
+        foreach (sink[bank])
+          sink[bank].hold = 1'b0;
+        wait_scripts();
+        start = cycle;
+        while (board.outstanding.num() > 0 && cycle - start < 2000)
+          @(negedge clk);
+      end
       drain();
+      if (board.settled_drops != 0)
+        fail($sformatf("%0d completions dropped behind held ring writes", board.settled_drops));
     endtask
 
     // moves --------------------------------------------------------------------------------
@@ -1014,6 +1041,9 @@ module cqd_tb;
       int loop_rings[3];
       logic [23:0] loop_flows[3];
       int loop_order[16];
+      int pressure_rings[8];
+      logic [23:0] drop_flows[LANES];
+      realtime idle_read_ns;
 
       watchdog_cycles = 150000;
       near_ring = 120;
@@ -1048,6 +1078,23 @@ module cqd_tb;
         plan_ring(loop_rings[i], ring_config(ring_base(loop_rings[i]), 8, 1'b1, 31, 31, 31));
         loop_flows[i] = fresh_flow(1);
         plan_entry(1, int'(toeplitz(plan_keys[1], loop_flows[i])), loop_rings[i], loop_rings[i]);
+      end
+
+      // Lane L fills bank L with completions to ring 120 + L, which drops them. Rings
+      // 124 to 127 share the producer words of those rings, and doorbells to two more
+      // rings of each bank keep recomputes waiting.
+      pressure_rings = '{128, 129, 202, 131, 132, 133, 206, 135};
+      for (int ring = 124; ring < 128; ring++)
+        if (ring != idle_ring)
+          plan_ring(ring, ring_config(ring_base(ring), 15, 1'b1, 8, 16, 24));
+      foreach (pressure_rings[i])
+        if (pressure_rings[i] % BANKS != 2)
+          plan_ring(pressure_rings[i], ring_config(ring_base(pressure_rings[i]), 15, 1'b1, 8, 16, 24));
+      drop_flows[0] = near_flows[0];
+      drop_flows[1] = full_flows[1];
+      for (int lane = 2; lane < LANES; lane++) begin
+        drop_flows[lane] = fresh_flow(lane);
+        plan_entry(lane, int'(toeplitz(plan_keys[lane], drop_flows[lane])), 120 + lane, 120 + lane);
       end
       apply_plan();
       program_ring(near_ring, plan_words[0], 16'hFFFF, 16'hFFC0);
@@ -1108,19 +1155,33 @@ module cqd_tb;
       expected[near_ring % BANKS] += 3;
       expect_drops(expected, "after four lanes met at one free slot");
 
-      // the same configuration write, idle and with bank saturated by drops
+      // The same accesses, idle and with every bank saturated by drops while doorbells
+      // keep recomputes waiting.
       write_register(bank_register(RING_CFG_LO + 16'(idle_ring)), plan_words[4][31:0]);
       idle_ns = last_response_ns;
+      check_register(bank_register(RING_PROD + 16'(idle_ring)), 32'(board.producer[idle_ring]), 32'h0000_FFFF);
+      idle_read_ns = last_response_ns;
       for (int lane = 0; lane < LANES; lane++) begin
         traffic[lane].pool.delete();
-        traffic[lane].pool.push_back(full_flows[lane]);
+        traffic[lane].pool.push_back(drop_flows[lane]);
         traffic[lane].rate = 100;
       end
       repeat (100) @(negedge clk);
       accepted_before = board.accepted_count;
       repeat (200) @(negedge clk);
-      $display("saturated bank %0d takes %0.2f completions per cycle", full_ring % BANKS,
+      $display("saturated banks take %0.2f completions per cycle",
                real'(board.accepted_count - accepted_before) / 200.0);
+      for (int i = 0; i < 1000; i++)
+        schedule_doorbell(pressure_rings[i % 8], board.producer[pressure_rings[i % 8]], cycle + 2 + i);
+      repeat (100) @(negedge clk);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        check_register(bank_register(RING_PROD + 16'(124 + bank)), 32'(board.producer[124 + bank]), 32'h0000_FFFF);
+        $display("producer read of bank %0d took %0.1f ns under drops, %0.1f ns idle", bank, last_response_ns,
+                 idle_read_ns);
+        if (last_response_ns > idle_read_ns + 64.0 * period + 2 * register_period)
+          fail($sformatf("producer read of bank %0d took %0.1f ns under drops, bound %0.1f ns", bank,
+                         last_response_ns, idle_read_ns + 64.0 * period + 2 * register_period));
+      end
       begin
         logic [63:0] disabled;
         realtime bound;
@@ -1133,6 +1194,8 @@ module cqd_tb;
         if (last_response_ns > bound)
           fail($sformatf("disabling write took %0.1f ns, bound %0.1f ns", last_response_ns, bound));
       end
+      while (host.script_ring.size() > 0)
+        @(negedge clk);
       repeat (200) @(negedge clk);
       drain();
       if (board.ring_writes[full_ring] != 0)
@@ -1391,6 +1454,204 @@ module cqd_tb;
       board.settle_counter(ring % BANKS, drops);
     endtask
 
+    // occupancy levels ----------------------------------------------------------------------
+
+    // Rings 200 to 215 take random sizes, thresholds and occupancies, four in each bank,
+    // so that ring r and ring r + 4 (r mod 8 below 4) share their index words. The top
+    // bits of their indices differ from ring to ring, so that the sums of index and
+    // threshold run over all 16 bits. Each is the primary of an entry of lane 1 or 3 whose
+    // alternate, ring 216, has thresholds of 0, is at level 3 and so sends the entry back.
+    localparam int LEVEL_RINGS = 16;
+    localparam int LEVEL_FIRST = 200;
+    localparam int LEVEL_SETTLE = 60;
+
+    logic [23:0] level_flows[LEVEL_RINGS];
+    bit level_select[LEVEL_RINGS];
+
+    function automatic int level_lane(int k);
+      return k < LEVEL_RINGS / 2 ? 1 : 3;
+    endfunction
+
+    function automatic int level_ring(int k, bit alternate);
+      return alternate ? LEVEL_FIRST + LEVEL_RINGS : LEVEL_FIRST + k;
+    endfunction
+
+    function automatic void plan_levels();
+      int high[BANKS];
+      high = '{4'h0, 4'hF, 4'h5, 4'hA};
+      plan_ring(level_ring(0, 1'b1), ring_config(ring_base(level_ring(0, 1'b1)), 15, 1'b1, 0, 0, 0));
+      for (int k = 0; k < LEVEL_RINGS; k++) begin
+        plan_ring(level_ring(k, 1'b0), ring_config(ring_base(level_ring(k, 1'b0)), 6, 1'b1, 1, 2, 3),
+                  high[k / BANKS]);
+        level_flows[k] = fresh_flow(level_lane(k));
+        plan_entry(level_lane(k), int'(toeplitz(plan_keys[level_lane(k)], level_flows[k])), level_ring(k, 1'b0),
+                   level_ring(k, 1'b1));
+        level_select[k] = 1'b0;
+      end
+    endfunction
+
+    // Sizes and thresholds over their whole fields, now and then a disabled ring or a
+    // threshold at either end.
+    function automatic logic [63:0] level_config(int ring);
+      int log2_size;
+      int threshold[3];
+      log2_size = chance(8) ? random_below(6) : 6 + random_below(10);
+      foreach (threshold[i])
+        threshold[i] = chance(20) ? 31 * random_below(2) : random_below(32);
+      return ring_config(ring_base(ring), log2_size, !chance(6), threshold[0], threshold[1], threshold[2]);
+    endfunction
+
+    // the occupancy from which the ring is at level 3
+    function automatic int level_top(logic [63:0] word);
+      int highest;
+      highest = 0;
+      for (int i = 0; i < 3; i++)
+        if (int'(word[CFG_T1_LSB + THRESHOLD_W * i +: THRESHOLD_W]) > highest)
+          highest = int'(word[CFG_T1_LSB + THRESHOLD_W * i +: THRESHOLD_W]);
+      return highest << (int'(word[CFG_LOG2_LSB +: 4]) - 5);
+    endfunction
+
+    // mostly just below or at that occupancy, else anywhere up to full
+    function automatic int level_occupancy(logic [63:0] word);
+      int top;
+      int size;
+      if (!ring_enabled(word))
+        return 0;
+      top = level_top(word);
+      size = ring_size(word);
+      case (random_below(5))
+        0: return top > 0 ? top - 1 : 0;
+        1: return top;
+        2: return top + random_below(size / 32);
+        3: return size;
+        default: return random_below(size + 1);
+      endcase
+    endfunction
+
+    function automatic bit ring_full(int ring);
+      return int'(16'(board.producer[ring] - board.consumer[ring])) >= ring_size(board.ring_word[ring]);
+    endfunction
+
+    // One completion on each entry, or on each entry that sits on its alternate, lands on
+    // the ring that the model's level gives. Dropped completions stay in flight for the
+    // scoreboard until the drain.
+    task automatic level_probe(int round, bit alternates_only);
+      longint previous[LEVEL_RINGS + 1];
+      int expected[LEVEL_RINGS + 1];
+      string state[LEVEL_RINGS + 1];
+      int order[$];
+      int drops;
+      longint start;
+
+      foreach (expected[i]) begin
+        int ring;
+        ring = LEVEL_FIRST + i;
+        expected[i] = 0;
+        previous[i] = board.ring_writes[ring];
+        state[i] = $sformatf("%0s, %0d of %0d slots, thresholds %0d %0d %0d",
+                             ring_enabled(board.ring_word[ring]) ? "on" : "off",
+                             int'(16'(board.producer[ring] - board.consumer[ring])), ring_size(board.ring_word[ring]),
+                             int'(board.ring_word[ring][CFG_T1_LSB +: THRESHOLD_W]),
+                             int'(board.ring_word[ring][CFG_T2_LSB +: THRESHOLD_W]),
+                             int'(board.ring_word[ring][CFG_T3_LSB +: THRESHOLD_W]));
+      end
+      drops = board.outstanding.num();
+      for (int k = 0; k < LEVEL_RINGS; k++) begin
+        int current;
+        int ring;
+        if (alternates_only && !level_select[k])
+          continue;
+        current = level_ring(k, level_select[k]);
+        if (ring_level(board.ring_word[current], board.producer[current], board.consumer[current]) == 3)
+          level_select[k] = !level_select[k];
+        ring = level_ring(k, level_select[k]);
+        if (ring_enabled(board.ring_word[ring]) && !ring_full(ring))
+          expected[ring - LEVEL_FIRST]++;
+        else
+          drops++;
+        order.push_back(k);
+      end
+      if (order.size() == 0)
+        return;
+      order.shuffle();
+      foreach (order[i])
+        script(level_lane(order[i]), level_flows[order[i]], 1);
+      wait_scripts();
+      start = cycle;
+      while (board.outstanding.num() > drops && cycle - start < 1000)
+        @(negedge clk);
+      repeat (20) @(negedge clk);
+      foreach (expected[i])
+        if (board.ring_writes[LEVEL_FIRST + i] - previous[i] != expected[i])
+          fail($sformatf("level round %0d: ring %0d (%0s) took %0d completions, expected %0d", round,
+                         LEVEL_FIRST + i, state[i], board.ring_writes[LEVEL_FIRST + i] - previous[i], expected[i]));
+      if (board.outstanding.num() != drops)
+        fail($sformatf("level round %0d: %0d completions in flight, %0d drops expected", round,
+                       board.outstanding.num(), drops));
+    endtask
+
+    // One round: doorbells set every primary's occupancy, then each entry's completion
+    // stays or moves as the level says, and the entries that moved are brought back. In
+    // a clash round the last of the doorbells is followed by a stream to the ring that
+    // shares its consumer word, or to the ring itself, while its recompute waits.
+    task automatic level_round(int round, bit reconfigure, int clash_bank, bit same_ring);
+      logic [15:0] index[LEVEL_RINGS];
+      int order[$];
+      int last;
+      int partner;
+      longint target;
+
+      // new configurations on emptied rings
+      if (reconfigure) begin
+        target = cycle + 2;
+        for (int k = 0; k < LEVEL_RINGS; k++)
+          schedule_doorbell(level_ring(k, 1'b0), board.producer[level_ring(k, 1'b0)], target + k);
+        while (host.script_ring.size() > 0)
+          @(negedge clk);
+        for (int k = 0; k < LEVEL_RINGS; k++)
+          commit_config(level_ring(k, 1'b0), level_config(level_ring(k, 1'b0)));
+      end
+
+      // occupancies, with the clash ring last
+      last = -1;
+      partner = -1;
+      if (clash_bank >= 0) begin
+        last = clash_bank + BANKS * random_below(BANKS);
+        partner = same_ring ? last : last ^ BANKS;
+      end
+      for (int k = 0; k < LEVEL_RINGS; k++) begin
+        index[k] = board.producer[level_ring(k, 1'b0)] - 16'(level_occupancy(board.ring_word[level_ring(k, 1'b0)]));
+        if (k != last)
+          order.push_back(k);
+      end
+      order.shuffle();
+      if (last >= 0)
+        order.push_back(last);
+      target = cycle + 2;
+      foreach (order[i])
+        schedule_doorbell(level_ring(order[i], 1'b0), index[order[i]], target + i);
+      if (partner >= 0)
+        for (int i = 0; i < 24; i++)
+          schedule_doorbell(level_ring(partner, 1'b0), index[partner], target + order.size() + i);
+      while (host.script_ring.size() > 0)
+        @(negedge clk);
+      repeat (LEVEL_SETTLE) @(negedge clk);
+
+      level_probe(round, 1'b0);
+      level_probe(round, 1'b1);
+    endtask
+
+    // Every fourth round takes new configurations. Clash rounds go through the banks in
+    // turn, on the ring that shares the word or on the ring itself.
+    task automatic check_levels();
+      for (int round = 0; round < 16; round++) begin
+        level_round(round, round % 4 == 0, round % BANKS, round / BANKS % 2 == 1);
+        if (error_count > 0)
+          break;
+      end
+      drain();
+    endtask
+
     task automatic test_registers();
       int ring;
       int neighbour;
@@ -1425,6 +1686,7 @@ module cqd_tb;
       moved_flow = fresh_flow(2);
       entry = int'(toeplitz(plan_keys[2], moved_flow));
       plan_entry(2, entry, moved_ring, spare_ring);
+      plan_levels();
       apply_plan();
       open_lanes();
 
@@ -1489,6 +1751,7 @@ module cqd_tb;
         fail($sformatf("after reinitializing its primary, %0d of 8 completions stayed on it",
                        board.ring_writes[moved_ring]));
       check_register(lane_register(2, ENTRY_STATE + 16'(entry)), 32'h0, 32'h0000_01FF);
+      check_levels();
     endtask
 
     // resets -------------------------------------------------------------------------------
@@ -1694,6 +1957,61 @@ module cqd_tb;
       start_traffic(80, 80, 8);
     endtask
 
+    // reg_rst_n drops a consumer write that waits for a doorbell stream to its bank. The
+    // read sent in the first reg_clk cycle after the reset is answered with the right
+    // data, the dropped write may or may not land, and nothing else is written.
+    task automatic ring_reset_under_consumer_write();
+      int stream_ring;
+      int ring;
+      logic [15:0] old_index;
+      logic [15:0] new_index;
+      logic [31:0] unused;
+      logic [31:0] value;
+      logic [31:0] seen;
+      bit error;
+      bit answered;
+      bit read_error;
+      bit read_answered;
+      int serial;
+
+      stop_traffic();
+      stream_ring = plan_rings[0];
+      ring = plan_rings[BANKS];
+      old_index = board.consumer[ring];
+      new_index = old_index == board.producer[ring] ? board.producer[ring] - 16'd1 : board.producer[ring];
+      for (int i = 0; i < 1200; i++)
+        schedule_doorbell(stream_ring, board.producer[stream_ring], cycle + 2 + i);
+
+      serial = request_serial;
+      fork
+        register_access(1'b1, bank_register(RING_CONS + 16'(ring)), 32'(new_index), unused, error, answered);
+        begin
+          wait (request_serial != serial);
+          repeat (150) @(negedge clk);
+          pulse_register_reset();
+          register_access(1'b0, bank_register(RING_CFG_LO + 16'(stream_ring)), '0, value, read_error,
+                          read_answered, 4000, 1'b1);
+        end
+      join
+      if (answered)
+        fail("a consumer write dropped by reg_rst_n was answered");
+      if (!read_answered || read_error)
+        fail("the read after reg_rst_n dropped a waiting consumer write was not served");
+      else if (value !== board.ring_word[stream_ring][31:0])
+        fail($sformatf("RING_CFG_LO of ring %0d read %h after reg_rst_n dropped a consumer write, expected %h",
+                       stream_ring, value, board.ring_word[stream_ring][31:0]));
+      while (host.script_ring.size() > 0)
+        @(negedge clk);
+      repeat (50) @(negedge clk);
+      check_register(bank_register(RING_CONS + 16'(stream_ring)), 32'(board.consumer[stream_ring]), 32'h0000_FFFF);
+      read_register(bank_register(RING_CONS + 16'(ring)), seen);
+      if (seen[15:0] !== old_index && seen[15:0] !== new_index)
+        fail($sformatf("after reg_rst_n dropped its write, RING_CONS of ring %0d reads %h, neither %h nor %h",
+                       ring, seen[15:0], old_index, new_index));
+      board.consumer[ring] = seen[15:0];
+      start_traffic(80, 80, 8);
+    endtask
+
     task automatic test_reset_ring();
       longint accepted;
       longint written;
@@ -1783,6 +2101,7 @@ module cqd_tb;
         check_register(address, new_value, mask);
       end
       ring_reset_under_waiting_write();
+      ring_reset_under_consumer_write();
 
       if (traffic[0].accepted == 0)
         fail("no traffic on lane 0");
@@ -1974,6 +2293,27 @@ module cqd_tb;
                          cqd_fault_pkg::fault_bit, cqd_fault_pkg::fault_word, cqd_fault_pkg::fault_value,
                          fault_group_name(group), status, fails, fault_group_bits(group)));
       end
+
+      // rst_n in the middle of a test that finds a stuck bit in every configuration macro
+      // clears the controller and the fail bits, and the next test starts afresh.
+      begin
+        int group;
+        group = LANES + BANKS + 6;
+        cqd_fault_pkg::fault_macro = fault_group_name(group);
+        cqd_fault_pkg::fault_word = -1;
+        cqd_fault_pkg::fault_bit = random_below(64);
+        cqd_fault_pkg::fault_value = 1'(random32());
+        write_register(root_register(BIST_CTRL), 32'h1);
+        repeat (1000 + random_below(1000)) @(negedge clk);
+        pulse_core_reset();
+        repeat (4) @(negedge clk);
+        check_register(root_register(BIST_STATUS), 32'h0, 32'h7);
+        check_register(root_register(BIST_FAIL), 32'h0, 32'h0FFF_FFFF);
+        run_memory_test(1'b0, status, fails, cycles);
+        if (status[2] !== 1'b1 || fails !== fault_group_bits(group))
+          fail($sformatf("test after rst_n cut the last one: status %h, fail bits %h, expected %h", status, fails,
+                         fault_group_bits(group)));
+      end
       cqd_fault_pkg::fault_macro = "";
 
       // leave test mode under reset; every macro reads zero
@@ -2062,6 +2402,24 @@ module cqd_tb;
       while (host.script_ring.size() > 0)
         @(negedge clk);
       repeat (DOORBELL_SETTLE) @(negedge clk);
+    endtask
+
+    // Doorbells put every ring at the same occupancy, bank after bank, so that each bank
+    // has up to 192 recomputes queued at once.
+    localparam int RAISE_SETTLE = 600;
+
+    task automatic sweep_occupancy(logic [15:0] occupancy);
+      longint target;
+      target = cycle + 2;
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < RINGS / BANKS; index++) begin
+          int ring;
+          ring = BANKS * index + bank;
+          schedule_doorbell(ring, board.producer[ring] - occupancy, target + RINGS / BANKS * bank + index);
+        end
+      while (host.script_ring.size() > 0)
+        @(negedge clk);
+      repeat (RAISE_SETTLE) @(negedge clk);
     endtask
 
     // One completion on every entry of the lane, or two back to back, which both stay.
@@ -2196,17 +2554,39 @@ module cqd_tb;
       sweep_doorbells(both);
     endtask
 
-    // A consumer write waits for a doorbell stream to its bank to pause.
+    // A consumer write waits for a doorbell stream to its bank to pause. Configuration
+    // and producer reads of the ring and of the ring that shares its index words keep
+    // their bound meanwhile.
     task automatic sweep_consumer_under_doorbells();
       for (int bank = 0; bank < BANKS; bank++) begin
         int stream_ring;
         int ring;
         logic [15:0] value;
+        logic [19:0] address[2];
+        logic [31:0] expected[2];
+        logic [31:0] mask[2];
+        realtime idle_ns[2];
         stream_ring = 4 * random_below(RINGS / BANKS) + bank;
         ring = (stream_ring + 4 * (2 + random_below(RINGS / BANKS - 4))) % RINGS;
+        address[0] = bank_register(RING_CFG_LO + 16'(stream_ring ^ 4));
+        address[1] = bank_register(RING_PROD + 16'(stream_ring));
+        expected[0] = board.ring_word[stream_ring ^ 4][31:0];
+        expected[1] = 32'(board.producer[stream_ring]);
+        mask = '{32'hFFFF_FFFF, 32'h0000_FFFF};
+        foreach (address[i]) begin
+          check_register(address[i], expected[i], mask[i]);
+          idle_ns[i] = last_response_ns;
+        end
         value = board.producer[ring] - 16'd1;
         for (int i = 0; i < 400; i++)
           schedule_doorbell(stream_ring, board.producer[stream_ring], cycle + 2 + i);
+        repeat (10) @(negedge clk);
+        foreach (address[i]) begin
+          check_register(address[i], expected[i], mask[i]);
+          if (last_response_ns > idle_ns[i] + 64.0 * period + 2 * register_period)
+            fail($sformatf("read of %s under a doorbell stream took %0.1f ns, %0.1f ns idle",
+                           register_name(address[i]), last_response_ns, idle_ns[i]));
+        end
         write_register(bank_register(RING_CONS + 16'(ring)), 32'(value));
         check_register(bank_register(RING_CONS + 16'(ring)), 32'(value), 32'h0000_FFFF);
         while (host.script_ring.size() > 0)
@@ -2220,7 +2600,6 @@ module cqd_tb;
       logic [31:0] status;
       logic [31:0] fails;
       logic [31:0] cycles;
-      int emptied[$];
 
       watchdog_cycles = 400000;
       clear_plan();
@@ -2250,13 +2629,16 @@ module cqd_tb;
             return;
         end
 
-      // mirrors after rst_n
-      // Lanes 0 and 2 raise disjoint sets of rings to level 3 in every mirror. The
-      // primaries of lanes 1 and 3 are disjoint too and are not recomputed between rst_n
-      // and their first completion, so only a mirror that kept its level moves one. The
-      // SRAMs keep their contents, so the rings are not programmed again.
-      for (int lane = 0; lane < LANES; lane += 2)
-        sweep_step(lane, 1, 1'b0, "level 3 before rst_n", 2);
+      // mirrors and last levels after rst_n
+      // Every ring is at level 3 in every mirror and in its bank before rst_n. The
+      // primaries of lanes 1 and 3 are disjoint and are not recomputed between rst_n and
+      // their first completion, so only a mirror that kept its level moves one. Doorbells
+      // then put every ring at level 3, which only a bank that cleared its last levels
+      // broadcasts, and every entry moves to its alternate. Over the four lanes the
+      // primaries and the alternates each name every ring, so the level 0 of the rings
+      // that the last doorbells empty is checked on all of them too. The SRAMs keep their
+      // contents, so the rings are not programmed again.
+      sweep_occupancy(16'd2);
       pulse_core_reset();
       repeat (8) @(negedge clk);
       foreach (sweep_select[lane, e])
@@ -2266,11 +2648,12 @@ module cqd_tb;
       open_lanes();
       for (int lane = 1; lane < LANES; lane += 2)
         sweep_step(lane, 1, 1'b0, "first completion after rst_n", 1, 1'b1);
-      for (int ring = 0; ring < RINGS; ring++)
-        emptied.push_back(ring);
-      sweep_doorbells(emptied);
-      for (int lane = 0; lane < LANES; lane += 2)
-        sweep_step(lane, 1, 1'b0, "after rst_n");
+      sweep_occupancy(16'd2);
+      for (int lane = 0; lane < LANES; lane++)
+        sweep_step(lane, 1, 1'b0, "level 3 by doorbells after rst_n");
+      sweep_occupancy(16'd0);
+      for (int lane = 0; lane < LANES; lane++)
+        sweep_step(lane, 1, 1'b0, "level 0 by doorbells after rst_n");
       if (error_count == 0)
         drain();
     endtask
