@@ -195,3 +195,23 @@ models of ``make model``.
        workload run uses 32 rings a bank, and the README lists the weakness.
      - ``workload`` (32 rings a bank); the eight-ring case was a trial run
        only
+   * - P6
+     - Found by the lane's sign-off run: each register file draws several
+       milliwatts (its Liberty power plus the specification's estimate)
+       through M4 rails 6 um long that one M5 strap crossed, and the lane's
+       static drop was 2.9% against its 1% share.
+     - high
+     - M5 straps every 2.7 um in the partitions and every 1.08 um over each
+       SRAM, in a macro grid of their own.
+     - sign-off ``ir`` of ``cqd_lane`` (0.60%) and ``cqd_bank`` (0.48%), run
+       Whole sign-off of every level
+   * - P7
+     - Found by flat timing: the top's copies of the synchronized
+       ``mbist_mode`` reach all 28 SRAM muxes across the die, a path that
+       neither the bank alone (pin held by case analysis) nor the top with
+       timing views sees. It missed setup by 281 ps.
+     - medium
+     - A two-cycle path in the top's constraints, with its proof: the copies
+       change only in reset, two cycles or more before it ends, which the
+       testbench asserts on ``mbist_mode``.
+     - ``make check-flat-timing``

@@ -37,27 +37,28 @@ if {[llength $blocks] == 0} {
   add_pdn_connect -grid macros -layers {M5 M6}
 } else {
   # Top grid: rails and M5 straps where the top has rows, mesh on M8 and M9
+  # The M8 and M9 straps are 0.6 um wide, so that the pads of the via
+  # stacks beneath them stay within the 0.64 um width limit of M6 and M7.
+  # Cuts of the stacks keep a 0.16 um pitch, since V6 cuts need 45 nm of
+  # spacing.
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
-  # The default via arrays above M5 break the cut spacing rules of V6 to
-  # V8, so their cuts keep a wider pitch.
+  add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.6 -pitch 8.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 0.6 -pitch 8.0 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
-  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.16 0.16}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.16 0.16}
 
-  # Partitions are fed from M9 down to their M6 pins, which run parallel
-  # to M8. The core grid leaves M8 out over them, so each carries its own
-  # M8 straps. The bank spans the full height, so its straps meet the rest
-  # of the grid only through the bumps on M9.
+  # Partitions are fed from M9 down to their M6 pins by via stacks, one at
+  # every crossing. The core grid leaves M8 out over them, and they get no
+  # M8 of their own: M8 runs parallel to the M6 pins, and a strap of one
+  # net shadowed the pins of the other beneath it, which left two pins in
+  # three without a via.
   define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [list {*}$blocks] -halo 0
-  add_pdn_stripe -grid blocks -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
-  add_pdn_connect -grid blocks -layers {M6 M9} -cut_pitch {0.114 0.114}
-  add_pdn_connect -grid blocks -layers {M8 M9} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid blocks -layers {M6 M9} -cut_pitch {0.16 0.16}
 }
 pdngen
 

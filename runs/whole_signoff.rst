@@ -1,0 +1,93 @@
+Whole sign-off of every level, partition grid and hold ECO
+==========================================================
+
+This record covers the first whole sign-off runs of ``cqd_bank`` and
+``cqd_top``, the second of ``cqd_lane``, and the two layout changes that they
+led to. The RTL is that of commit 49fc688 throughout, which is also the RTL
+freeze. Every run used ``signoff run signoff/LEVEL.toml -j 8``, one level at a
+time.
+
+First runs: the lane's drop
+---------------------------
+
+The lane's run on the layout of commit 94bb585 passed every check that reads
+the final netlist, now that the clock tree's SRAM buffers and their nets have
+distinct names, but missed the lane's 1% share of static drop by a wide margin::
+
+    FAIL  ir           0 of 2 items passed, 520 s
+            fail drop/VDD: 2.8751 % (at most 1), 20.1 mV at u_buffer_ram2.u_macro (148.354, 23.664)
+            fail drop/VSS: 2.9016 % (at most 1), 20.3 mV at u_buffer_ram2.u_macro (148.354, 22.896)
+    OPEN  mutants      1 of 2 items passed, 855 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The worst nodes were the three 32x46 register files on the lane's east side
+and the table macro. Sign-off takes each macro's power from its Liberty view
+and adds the specification's estimate to it (``power.macro_mw``), so each
+register file draws 5.5 mW plus 0.8 or 1.5 mW, and the macros carry 26 of the
+lane's 33.6 mW. A 32x46 register file is 6.1 um wide, and its M4 supply rails
+were crossed by only one M5 strap of the core grid, joined to M6 by three
+vias. The standard-cell rails were the next worst at 6.1 mV (0.87%), with M5
+straps every 5.4 um. The bank's first run passed its drop (0.85%) but sat
+close to its share.
+
+Fix: the partition grid now has M5 straps every 2.7 um, and a macro grid over
+each SRAM with its own M5 straps every 1.08 um, joined to M4 and to the core's
+M6. Before the change, each variant was judged on the routed lane in a scratch
+session with the run's instance powers (worst drop 3.40% for the old grid,
+1.05% with macro straps alone, 0.65% with both). The denser M5 cost the lane
+48 ps of setup slack (+75.6 to +27.3 ps), which is the one price we found.
+
+The bank's routed layout with the new grid missed fast-corner hold by 0.8 ps
+on four scan hops between clock-gate branches, in the flow's extracted report.
+A new stage repairs hold on the routed database (``flow/eco.tcl``): it extracts
+the wires, repairs hold with a 6 ps margin, places only the new buffers (the
+other cells are locked), removes the wires of the touched nets and routes them
+again. It added 1,806 buffers to the bank and took about 15 seconds.
+
+Second runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Drop VDD / VSS
+     - Checks
+   * - ``cqd_lane``, layout 94bb585
+     - +75.6
+     - +6.7
+     - 2.88% / 2.90%
+     - 17 passed; ir and mutants missed
+   * - ``cqd_lane``, layout 8d8c664
+     - +27.3
+     - +8.0
+     - 0.60% / 0.58%
+     - every check passed except mutants (old bench, 25 of 30) and record
+   * - ``cqd_bank``, layout 94bb585
+     - +39.2
+     - +1.3
+     - 0.85% / 0.80%
+     - 26 passed; mutants 17 of 30, control 13 of 20
+   * - ``cqd_bank``, layout 8d8c664
+     - +40.2
+     - +6.7
+     - 0.48% / 0.47%
+     - SIGNOFF OPEN: 26 passed, open mutants (18 of 30, control 13 of 20) and record
+
+The second lane run was made with the bench of commit 94bb585, and its other
+failures were only pending rows that no longer failed ("nothing fails under
+the pending row: remove the row"), which ``signoff/pending`` no longer holds.
+The bench of commit 6e9d144 catches 28 of 30 of the lane's mutants and all 20
+control mutants, measured with ``--only mutants``.
+
+Power is 33.6 mW a lane and 91.1 mW for the bank partition, of which 26.0 and
+75.4 mW are the macros' Liberty power and the estimates. The power figures
+are estimates, since the SRAM views are typical only.
+
+Not yet run
+-----------
+
+The top's whole run follows in this record once its layout with the new
+partition views is done.
