@@ -1,0 +1,18 @@
+name,figure,value
+cqd_lane,bench_completions_per_cycle,3.658
+cqd_lane,bench_idle_latency_cycles,13
+cqd_lane,bench_mbist_cycles,2565
+cqd_lane,bench_storm_completions_per_cycle,3.61
+cqd_lane,cell_area_um2,4218.29
+cqd_lane,core_area_um2,7494.7
+cqd_lane,die_area_um2,7494.7
+cqd_lane,excepted_endpoints,510
+cqd_lane,exceptions,5
+cqd_lane,hold_slack_ns,0.008025
+cqd_lane,max_delays_ns,11
+cqd_lane,period_ns,1
+cqd_lane,power_mw,33.6095
+cqd_lane,setup_slack_ns,0.027315
+cqd_lane,synth_cells,24346
+cqd_lane,timed_endpoints,35092
+cqd_lane,wire_length_um,165734
