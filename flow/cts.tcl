@@ -125,20 +125,16 @@ estimate_parasitics -placement
 # The tree builder counts a partition's pin as a sink with a fixed
 # insertion delay, which left the lanes' registers about 40 ps behind the
 # top's at the fast corner and broke hold on the ports between them. Each
-# partition clock pin therefore gets a buffer of its own beside it, whose
-# input moves up its branch to the net whose arrival, plus the buffer and
-# the mean latency inside the partition, comes nearest the mean arrival at
-# the top's registers. Without the buffer, the four lane pins shared one
-# net whose routed wire ran the length of the stack, and the lanes'
-# registers ended 13 to 31 ps behind the top's. This is judged at the fast
-# corner, where hold binds; the slow corner has setup slack to spare.
+# partition clock pin therefore moves up its branch to the net whose
+# arrival, plus the mean latency inside the partition, comes nearest the
+# mean arrival at the top's registers. This is judged at the fast corner,
+# where hold binds; the slow corner has setup slack to spare.
 proc rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
   regexp {\^\) r ([\d.]+):([\d.]+)} $text -> early late
   expr {($early + $late) / 2}
 }
 
-set pin_buffers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $blocks} {
@@ -149,51 +145,29 @@ foreach inst [$block getInsts] {
   close $source
   foreach {clock latency} $inner {
     set iterm [$inst findITerm $clock]
-    set root [$iterm getNet]
-    set name "[$inst getName]_$clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_$name]
-    set net [odb::dbNet_create $block clk_$name]
-    $net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $root
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    lappend pin_buffers [list $buffer [$inst getName]/$clock $clock $latency]
-  }
-}
-if {[llength $pin_buffers] > 0} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-foreach entry $pin_buffers {
-  lassign $entry buffer pin clock latency
-  set target [expr {[mean_clock_arrival $clock fast] - $latency}]
-  set input [$buffer findITerm A]
-  set through [expr {[rise_arrival $pin] - [rise_arrival [$buffer getName]/A]}]
-  set best [$input getNet]
-  set best_gap [expr {abs([rise_arrival $pin] - $target)}]
-  set net $best
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
+    set target [expr {[mean_clock_arrival $clock fast] - $latency}]
+    set pin "[$inst getName]/$clock"
+    set best [$iterm getNet]
+    set best_gap [expr {abs([rise_arrival $pin] - $target)}]
+    set net $best
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set gap [expr {abs([rise_arrival [$driver getName]/A] - $target)}]
+      set net [[$driver findITerm A] getNet]
+      if {$gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
     }
-    set gap [expr {abs([rise_arrival [$driver getName]/A] + $through - $target)}]
-    set net [[$driver findITerm A] getNet]
-    if {$gap < $best_gap} {
-      set best $net
-      set best_gap $gap
+    if {$best ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $best
     }
+    puts [format "%s on %s, %.1f ps from the target" $pin [$best getName] $best_gap]
   }
-  if {$best ne [$input getNet]} {
-    $input disconnect
-    $input connect $best
-  }
-  puts [format "%s on %s through %s, %.1f ps from the target" $pin [$best getName] [$buffer getName] $best_gap]
 }
 estimate_parasitics -placement
 

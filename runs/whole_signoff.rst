@@ -86,8 +86,48 @@ Power is 33.6 mW a lane and 91.1 mW for the bank partition, of which 26.0 and
 75.4 mW are the macros' Liberty power and the estimates. The power figures
 are estimates, since the SRAM views are typical only.
 
-Not yet run
+The top's first run
+-------------------
+
+The top's first whole run (layout of commit e583b1e) passed 26 checks,
+including slack (+84.9 / +9.9 ps), clocks, electrical, LVS, the bench and the
+mutant draw over the whole design, and failed ir, drc and levels::
+
+    FAIL  ir           0 of 2 items passed, 464 s
+            fail drop/VDD: 4.3901 % (at most 2), 30.7 mV at u_lane0 (122.733, 227.117)
+            fail drop/VSS: 2.7401 % (at most 2), 19.2 mV at u_lane0 (122.112, 226.512)
+    FAIL  drc          3 of 6 items passed, 1421 s
+            fail rule/M6.W.2: 255 of 'Max. vertical width of M6 : 640nm'
+            fail rule/M7.W.2: 90 of 'Max. horizontal width of M7 : 640nm'
+            fail rule/V6.S.1-2-3: 925 of 'Min. spacing between V6 : 45nm'
+
+The drop came from the partitions' M8 straps in the top's grid. They run
+parallel to the partitions' M6 pins, and a strap of one net blocked the via
+stacks onto the pins of the other beneath it, so two of every three M6 pins
+of each lane had no via from the top (the drop analysis warned that 66.7% of
+``u_lane0/VDD`` was joined to no source). The DRC markers were the pads of
+the same stacks: under a 1.6 um M8 or M9 strap, the M6 and M7 pads grew past
+the 0.64 um width limit, and the stacks' cuts stood 0.114 um apart, which
+leaves V6 cuts 34 nm apart against 45.
+
+Fix (commit 014c007): no M8 over the partitions, M8 and M9 straps 0.6 um wide
+every 8 um, and a 0.16 um cut pitch in every stack. Trials on the routed top
+with the run's instance powers read 0.51% with the partitions' M8 taken out
+alone, and 0.44% with the narrower straps.
+
+Flat timing
 -----------
 
-The top's whole run follows in this record once its layout with the new
-partition views is done.
+``make check-flat-timing`` on the layouts of commit 014c007 passed setup and
+hold at both corners in every mode (slow func +53.0 / +21.6 ps, fast func
++247.2 / +6.7 ps, shift hold +2.8 ps) but failed its skew bound on one
+boundary: the lane registers of ``u_lane3`` took the clock 31.1 ps after the
+top's registers at the other end of its ports, against 30 ps. All four lane
+clock pins hang on one tree net of the top whose routed wire runs the length
+of the stack, and every lane ended 13 to 31 ps late (the bank 19 ps).
+
+A buffer beside each partition clock pin, balanced in the same way, was
+tried (commit d64d241) and made it worse: the lanes ended 21 to 32 ps late
+at both corners, because the placement estimate that balances the pins
+still misses the routed wire and now also the buffer. It was taken out
+again, and the skew stays a listed miss.
