@@ -753,17 +753,23 @@ Power grid
 ----------
 
 Partitions use M1 to M6. Their grid has M1 and M2 rails along the rows, M5
-straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, and supply pins
-on M6. The macros' M4 rails are strapped by the M5 straps that cross them. The
-top routes signals up to M7 and keeps M8 and M9 for power, a mesh of 1.6 um
-straps at a 16 um pitch on both layers, with the same lower grid in the column
-and vias from M8 down to the partitions' M6 pins.
+straps of 0.12 um every 2.7 um, M6 straps of 0.288 um every 5.4 um, and supply
+pins on M6. Each SRAM has M5 straps of its own every 1.08 um across its M4
+rails, because a register file draws several milliwatts through rails only
+6 um long. The top routes signals up to M7 and keeps M8 and M9 for power, a
+mesh of 0.6 um straps every 8 um on both layers, with the partitions' lower
+grid in the column and the port-buffer rows. Over the partitions the top has
+M9 only, and a via stack joins each M9 strap to every M6 pin that it crosses.
+An M8 strap over a partition would block the stacks onto the pins of the
+other net beneath it.
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
 because their drops add. Each partition may lose 1% inside its own grid and the
 top 2%. The top's share is larger because it carries the current of the whole
 block over the full die to the partition pins. Static analysis uses the
-activity of the workload run for the cells and these estimates for the macros:
+activity of the workload run for the cells and these estimates for the macros,
+which the sign-off command adds to the power that the macros' Liberty views
+give (about 5.5 mW each at 1 GHz), so the analysis is pessimistic:
 
 ===========  ================  =====  ========
 Macro        Power (estimate)  Count  Total
