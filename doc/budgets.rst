@@ -269,3 +269,17 @@ their share.
    * - bank
      - ``alloc_credit``, ``occ_*``, ``ret_*``
      - 249
+
+Flat timing
+-----------
+
+The budgets assume that the top's tree brings the clock to each partition
+pin early by the partition's own mean latency, so that registers on both
+sides of a partition port see the clock together. Flat timing
+(``make check-flat-timing``) times the whole block with every copy's own
+parasitics and measures this directly. It allows the partition side to
+differ from the other end by 30 ps on ``clk``, the top tree's skew target,
+and by 100 ps on ``reg_clk``, the setup uncertainty that the ring's budgets
+already leave for skew between nodes. On the layouts of commit 014c007 the
+lanes' registers took ``clk`` 13 to 31 ps after the top's, and the bank's
+19 ps after, with setup and hold met on every port.
