@@ -4,7 +4,9 @@ Runs
 One row for each layout run that decided something. Slack is the worst setup
 slack at the slow corner in ``func`` (``mbist`` was equal in every run so far),
 from the flow's own report unless the row says sign-off. Area is standard-cell
-area without macros.
+area without macros. ``runs/signoff.csv`` is written by the sign-off command
+(``signoff run --record``) from a whole run, and its later runs compare their
+figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +91,63 @@ area without macros.
      - 0
      - 0 (router)
      - 1,543
+   * - `Whole sign-off <whole_signoff.rst>`_
+     - 49fc688
+     - ``cqd_lane``
+     - GDS; whole sign-off, layout 94bb585
+     - +75.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,154
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS; whole sign-off, layout 94bb585
+     - +39.2 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 11,995
+   * - 
+     - 49fc688
+     - ``cqd_lane``
+     - GDS; SIGNOFF PASS, layout 8d8c664 (new grid, ECO)
+     - +27.3 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,218
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS; SIGNOFF OPEN (mutants), layout 8d8c664
+     - +40.2 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 11,875
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; whole sign-off, layout e583b1e
+     - +84.9 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 1,270 markers in 3 rules (sign-off)
+     - 1,630
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; whole sign-off, layout e8ffdba (new top grid)
+     - TOP2_SETUP
+     - 0
+     - TOP2_HOLD
+     - 0
+     - 683 markers of M7.W.3 (sign-off)
+     - TOP2_AREA
