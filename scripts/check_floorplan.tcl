@@ -30,33 +30,7 @@ set chain_limit 500
 set channel_limit 12.0
 
 # Results
-set failures 0
-set checks 0
-
-proc verdict {check pass figure} {
-  global level failures checks
-  incr checks
-  if {$pass} {
-    set word PASS
-  } else {
-    set word FAIL
-    incr failures
-  }
-  puts [format "%s %s %s: %s" $word $level $check $figure]
-}
-
-# A check that can't read its input fails with the reason.
-proc check {name body} {
-  if {[catch {uplevel #0 $body} message]} {
-    verdict $name 0 "cannot read: $message"
-  }
-}
-
-proc finish {} {
-  global level failures checks
-  puts "$level: $checks checks, $failures failed"
-  exit [expr {$failures > 0}]
-}
+source scripts/check_verdicts.tcl
 
 proc microns {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}

@@ -3,32 +3,7 @@
 source flow/setup.tcl
 
 set stages {floorplan macros pins grid scan global_place}
-set failures 0
-set checks 0
-
-proc verdict {check pass figure} {
-  global level failures checks
-  incr checks
-  if {$pass} {
-    set word PASS
-  } else {
-    set word FAIL
-    incr failures
-  }
-  puts [format "%s %s %s: %s" $word $level $check $figure]
-}
-
-proc check {name body} {
-  if {[catch {uplevel #0 $body} message]} {
-    verdict $name 0 "cannot read: $message"
-  }
-}
-
-proc finish {} {
-  global level checks failures
-  puts "$level: $checks checks, $failures failed"
-  exit [expr {$failures > 0}]
-}
+source scripts/check_verdicts.tcl
 
 proc first {items} {
   expr {[llength $items] ? ", first: [lindex $items 0]" : ""}
