@@ -408,8 +408,11 @@ takes the consumer write port in the first cycle with no doorbell for that
 bank, and then behaves as a doorbell. Every write to ``RING_CFG_LO``,
 ``RING_PROD`` or ``RING_CONS`` sets the ring's pending bit, so its level is
 recomputed and rebroadcast if it changed. A register access waits for a slot at
-most 64 ``clk`` cycles under any traffic, except a consumer write under an
-unbroken stream of doorbells to its bank, which waits for the stream to pause.
+most 64 ``clk`` cycles under any traffic, with two exceptions that wait for
+the stream to pause: a consumer write under an unbroken stream of doorbells to
+its bank, and a read of a consumer index while doorbells write the word that
+holds it in every cycle, since no operation reads a consumer word in the cycle
+it is written.
 
 Where two requests meet
 -----------------------
