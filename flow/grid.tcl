@@ -39,10 +39,10 @@ if {[llength $blocks] == 0} {
   # Top grid: rails and M5 straps where the top has rows, mesh on M8 and M9
   # The M8 and M9 straps are 0.6 um wide, so that the pads of the via
   # stacks beneath them stay within the 0.64 um width limit of M6 and M7.
-  # Cuts of the stacks keep a 0.16 um pitch, since V6 cuts need 45 nm of
-  # spacing. The kit's wide power via from M6 to M7 leaves an M7 pad of
-  # 0.512 um, an even multiple of the minimum width, which the deck forbids,
-  # so the stacks use the plain via rule.
+  # Cuts of the stacks keep a 0.15 um pitch: V6 cuts need 45 nm of spacing,
+  # and four cuts at 0.16 um made M7 pads of 0.512 um, an even multiple of
+  # the minimum width, which the deck forbids. The kit's wide power via from
+  # M6 to M7 makes such pads too, so the stacks use the plain via rule.
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -51,8 +51,8 @@ if {[llength $blocks] == 0} {
   add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 0.6 -pitch 8.0 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.16 0.16} -dont_use_vias {.*widePWR.*}
-  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.16 0.16}
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.15 0.15} -dont_use_vias {.*widePWR.*}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.15 0.15}
 
   # Partitions are fed from M9 down to their M6 pins by via stacks, one at
   # every crossing. The core grid leaves M8 out over them, and they get no
@@ -60,7 +60,7 @@ if {[llength $blocks] == 0} {
   # net shadowed the pins of the other beneath it, which left two pins in
   # three without a via.
   define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [list {*}$blocks] -halo 0
-  add_pdn_connect -grid blocks -layers {M6 M9} -cut_pitch {0.16 0.16} -dont_use_vias {.*widePWR.*}
+  add_pdn_connect -grid blocks -layers {M6 M9} -cut_pitch {0.15 0.15} -dont_use_vias {.*widePWR.*}
 }
 pdngen
 
