@@ -280,6 +280,8 @@ sides of a partition port see the clock together. Flat timing
 parasitics and measures this directly. It allows the partition side to
 differ from the other end by 30 ps on ``clk``, the top tree's skew target,
 and by 100 ps on ``reg_clk``, the setup uncertainty that the ring's budgets
-already leave for skew between nodes. On the layouts of commit 014c007 the
-lanes' registers took ``clk`` 13 to 31 ps after the top's, and the bank's
-19 ps after, with setup and hold met on every port.
+already leave for skew between nodes. On the final layouts (commit b37a135)
+the lanes' registers take ``clk`` 11.5 to 16.7 ps after the top's and the
+bank's 3.6 to 11.3 ps after, with setup and hold met on every port. An
+earlier layout read up to 31.1 ps on ``u_lane3``, because all four lane clock
+pins share one net of the top's tree.

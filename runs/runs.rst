@@ -145,9 +145,29 @@ figures with it.
      - 49fc688
      - ``cqd_top``
      - GDS; whole sign-off, layout e8ffdba (new top grid)
-     - TOP2_SETUP
+     - +72.7 (sign-off)
      - 0
-     - TOP2_HOLD
+     - +9.2 (sign-off)
      - 0
      - 683 markers of M7.W.3 (sign-off)
-     - TOP2_AREA
+     - 1,652
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; whole sign-off, layout 0ac6949 (plain via rule)
+     - +62.6 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 679 markers of M7.W.3 (sign-off)
+     - 1,640
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (the bank's mutants), layout b37a135
+     - +72.1 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0 (sign-off, 182 of 910 windows)
+     - 1,625

@@ -16,3 +16,21 @@ cqd_lane,setup_slack_ns,0.027315
 cqd_lane,synth_cells,24346
 cqd_lane,timed_endpoints,35092
 cqd_lane,wire_length_um,165734
+cqd_top,bench_completions_per_cycle,3.658
+cqd_top,bench_idle_latency_cycles,13
+cqd_top,bench_mbist_cycles,2565
+cqd_top,bench_storm_completions_per_cycle,3.61
+cqd_top,cell_area_um2,1624.63
+cqd_top,core_area_um2,86377.1
+cqd_top,die_area_um2,88967.4
+cqd_top,excepted_endpoints,1080
+cqd_top,exceptions,12
+cqd_top,hold_slack_ns,0.009162
+cqd_top,max_delays_ns,11
+cqd_top,multicycles,3
+cqd_top,period_ns,1
+cqd_top,power_mw,230.488
+cqd_top,setup_slack_ns,0.072128
+cqd_top,synth_cells,5225
+cqd_top,timed_endpoints,15682
+cqd_top,wire_length_um,210976

@@ -115,6 +115,54 @@ every 8 um, and a 0.16 um cut pitch in every stack. Trials on the routed top
 with the run's instance powers read 0.51% with the partitions' M8 taken out
 alone, and 0.44% with the narrower straps.
 
+The top's second run (layout of commit e8ffdba, with that grid) passed the
+drop and 27 checks, and failed DRC on one new rule::
+
+    PASS  ir           2 of 2 items passed, 557 s
+    FAIL  drc          3 of 4 items passed, 1556 s
+            fail rule/M7.W.3: 683 of 'M7 horizontal width may not be an even integer
+            multiple of its minimum width' at (228.16, 122.65) in cqd_top ...
+    figures: setup_slack_ns=0.072683 hold_slack_ns=0.009233 power_mw=230.5
+
+The drop was 1.28% on VDD and 1.15% on VSS, so with the lane's 0.60% the
+chip's worst rail sums to 1.88% against 3%. Every M7.W.3 marker was a 0.512 um
+M7 pad of the kit's wide power via from M6 to M7, which pdngen picks for the
+0.288 um pins under a 0.6 um strap. The stacks now leave that via rule out
+(commit 0ac6949) and use the plain rule, whose pads are 0.6 um.
+
+The third run (layout of commit 0ac6949) passed the drop again (1.36% on VDD,
+1.22% on VSS; setup +62.6 ps, hold +9.0 ps) and still failed M7.W.3, with 679
+markers of the same 0.512 um width. The pads were those of the plain via
+rule: four cuts at a 0.16 um pitch span 0.512 um, whatever the rule. The cut
+pitch is now 0.15 um (commit b37a135), which spans 0.482 um and keeps the V6
+cuts 118 nm apart.
+
+The fourth run (layout of commit b37a135, recorded with ``--record``) gives
+SIGNOFF OPEN: 28 checks passed, and ``levels`` is open only because the
+bank's own report is OPEN on its mutant draw::
+
+    PASS  ir           2 of 2 items passed, 497 s
+    PASS  drc          3 of 3 items passed, 1177 s
+            note: the deck ran on 182 of the die's 910 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1550 s
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail cqd_bank: build/signoff/cqd_bank/report.json says OPEN [open: listed at the block's level]
+    figures: setup_slack_ns=0.072128 hold_slack_ns=0.009162 power_mw=230.49
+    SIGNOFF OPEN cqd_top (not signed off): 28 passed; open: levels
+
+The top's drop is 1.36% on VDD and 1.22% on VSS, and ``make check-ir-share``
+sums the worst rail to 1.96% against 3%. The top's mutant draw over the whole
+design caught 27 of 30 (90%) and all 20 control mutants; coverage is 99.8% of
+lines and 99.7% of branches. The DRC deck ran on a fifth of the top's windows,
+as the command draws them.
+
+The lane's last run (layout 8d8c664, the same database as every later
+layout, since the partitions' stages give identical results for identical
+inputs) gives SIGNOFF PASS with 28 checks, and its figures are recorded in
+``runs/signoff.csv``. The bank's figures are not yet recorded: its last whole
+run was made without ``--record``, and a recording run
+did not fit in this session.
+
 Flat timing
 -----------
 
@@ -130,4 +178,35 @@ A buffer beside each partition clock pin, balanced in the same way, was
 tried (commit d64d241) and made it worse: the lanes ended 21 to 32 ps late
 at both corners, because the placement estimate that balances the pins
 still misses the routed wire and now also the buffer. It was taken out
-again, and the skew stays a listed miss.
+again.
+
+On the final layouts (commit b37a135, the top's grid rebuilt twice since, so
+its tree was placed again) the check passes at both corners in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - slow func, mbist
+     - +53.0
+     - +21.6
+   * - slow shift
+     - +946.5
+     - +3.7
+   * - fast func, mbist
+     - +247.2
+     - +6.7
+   * - fast shift
+     - +971.4
+     - +3.5
+
+The lanes' registers now take ``clk`` 11.5 to 16.7 ps after the top's, the
+bank's 3.6 to 11.3 ps, and ``reg_clk`` stays within 6.4 ps. The worst setup
+path runs inside each lane into a buffer SRAM's write data, and the worst
+hold paths are scan hops inside the bank (6.7 ps flat against 6.7 ps alone).
+Nothing is left for an ECO at the top. The skew passed here because the
+tree was rebuilt on a new placement, not because of a fix: the four lane pins
+still share one tree net, and a later layout can move them past the bound
+again.
