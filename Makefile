@@ -98,7 +98,7 @@ signoff: layout handoff
 	  echo "$$level: $$(tail -1 $(SIGNOFF_DIR)/$$level.log)"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 && echo "$$check: PASS" \
+	  make --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 && echo "$$check: PASS" \
 	    || { echo "$$check: FAIL (see $(SIGNOFF_DIR)/$$check.log)"; failed=1; }; \
 	done; exit $$failed
 

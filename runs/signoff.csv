@@ -1,4 +1,21 @@
 name,figure,value
+cqd_bank,bench_completions_per_cycle,3.658
+cqd_bank,bench_idle_latency_cycles,13
+cqd_bank,bench_mbist_cycles,2565
+cqd_bank,bench_storm_completions_per_cycle,3.61
+cqd_bank,cell_area_um2,11874.9
+cqd_bank,core_area_um2,23908.7
+cqd_bank,die_area_um2,23908.7
+cqd_bank,excepted_endpoints,516
+cqd_bank,exceptions,5
+cqd_bank,hold_slack_ns,0.006671
+cqd_bank,max_delays_ns,11
+cqd_bank,period_ns,1
+cqd_bank,power_mw,91.0896
+cqd_bank,setup_slack_ns,0.04016
+cqd_bank,synth_cells,49633
+cqd_bank,timed_endpoints,127719
+cqd_bank,wire_length_um,426817
 cqd_lane,bench_completions_per_cycle,3.658
 cqd_lane,bench_idle_latency_cycles,13
 cqd_lane,bench_mbist_cycles,2565

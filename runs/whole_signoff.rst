@@ -159,9 +159,11 @@ as the command draws them.
 The lane's last run (layout 8d8c664, the same database as every later
 layout, since the partitions' stages give identical results for identical
 inputs) gives SIGNOFF PASS with 28 checks, and its figures are recorded in
-``runs/signoff.csv``. The bank's figures are not yet recorded: its last whole
-run was made without ``--record``, and a recording run
-did not fit in this session.
+``runs/signoff.csv``. The bank's figures were recorded by a last whole run
+with ``--record`` (26 checks passed, mutants open as before). That run
+overlapped a whole lane run started by mistake from ``make -n signoff``,
+because the recipe called make for the own checks; the recipe now calls it
+so that ``-n`` does not run it. The lane's run gave SIGNOFF PASS again.
 
 Flat timing
 -----------
