@@ -34,3 +34,6 @@ set data_slew_limit 150
 # Slew that the tree is built to on every clock pin (ps), inside the
 # constraints' clock-path limit of 80 ps for what routing adds.
 set clock_tree_slew 70
+# Cell of the stage that clocks the top's registers after the nets that the
+# partition clock branches tap (see partition_clocks.tcl)
+set register_delay_cell BUFx12f_ASAP7_75t_L

@@ -13,7 +13,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 if {[llength $blocks] > 0} {
   source flow/partition_clocks.tcl
-  tune_branches
+  report_branch_gaps
 }
 puts "before repair"
 report_corners

@@ -8,8 +8,12 @@
 # mean latency inside the partition, nearest the mean arrival at the top's
 # registers, at the worse of the two corners. Nets off that path were tried
 # and lie too far from the pin for placement estimates to hold once routed.
-# The clock tree stage picks the source on placement estimates, and global
-# routing picks it again among the same nets on its own routes.
+# A net high enough up the tree for the lanes at the die's corners runs
+# far from their pins, and fed straight it left the buffer's input slower
+# than the tree's slew, so a branch may take a repeater midway. The top's
+# own registers are clocked one stage below the nets that branches tap.
+# The clock tree stage makes the choice on placement estimates, and the
+# global route stage reports the gaps on its routes.
 
 proc pin_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
@@ -63,33 +67,94 @@ proc worst_gap {gaps} {
   tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]
 }
 
-proc sharp_input {buffer} {
-  set pin [get_pins [$buffer getName]/A]
+# A branch is its buffer beside the pin and, where the wire from the
+# source is too long for one stage, a repeater between the two. The source
+# net drives the first of them. Where the branch was fed from a leaf of
+# the tree that held only the pin, the leaf's buffer is left with nothing
+# to drive, and such buffers are taken out.
+proc driver_location {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  $driver getLocation
+}
+
+proc repeated {branch} {
+  set repeater [dict get $branch repeater]
+  expr {$repeater ne "NULL"
+        && [[[dict get $branch buffer] findITerm A] getNet] eq [[$repeater findITerm Y] getNet]}
+}
+
+# Connects the branch to a source, straight or through its repeater, which
+# is placed midway between the source's driver and the buffer.
+proc connect_branch {branch source through_repeater} {
+  set input [[dict get $branch buffer] findITerm A]
+  set repeater [dict get $branch repeater]
+  $input disconnect
+  if {$repeater ne "NULL"} {
+    [$repeater findITerm A] disconnect
+  }
+  if {$through_repeater} {
+    lassign [driver_location $source] source_x source_y
+    lassign [[dict get $branch buffer] getLocation] x y
+    $repeater setLocation [expr {($source_x + $x) / 2}] [expr {($source_y + $y) / 2}]
+    [$repeater findITerm A] connect $source
+    $input connect [[$repeater findITerm Y] getNet]
+  } else {
+    $input connect $source
+  }
+}
+
+proc sharp_input {inst} {
+  set pin [get_pins [$inst getName]/A]
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::clock_tree_slew}
 }
 
-# Moves the buffer's input to each candidate in turn and keeps the best.
-# The estimate argument is the command that brings the parasitics up to
-# date after a move. A source whose wire to the pin leaves the buffer's
-# input slower than the tree's slew loses to any that does not.
-proc pick_source {buffer pin targets candidates estimate} {
-  set input [$buffer findITerm A]
-  set best NULL
+proc sharp_branch {branch through_repeater} {
+  set sharp [sharp_input [dict get $branch buffer]]
+  if {$through_repeater} {
+    set sharp [expr {$sharp && [sharp_input [dict get $branch repeater]]}]
+  }
+  return $sharp
+}
+
+# Tries each candidate source, straight and through the repeater (where
+# the source has a driver to stand it against), and keeps the best. The estimate argument is the
+# command that brings the parasitics up to date after a change. A branch
+# whose stages' inputs are all within the tree's slew beats any that is
+# not; among equals the smaller gap wins.
+proc pick_source {branch estimate} {
+  set pin [dict get $branch pin]
+  set targets [dict get $branch targets]
+  set options {}
+  foreach candidate [dict get $branch candidates] {
+    foreach way {0 1} {
+      if {!$way || [driver_of $candidate] ne "NULL"} {
+        lappend options [list $candidate $way]
+      }
+    }
+  }
+  set best {}
   set best_gaps {}
   set best_sharp 0
-  foreach candidate $candidates {
-    {*}$estimate [list $input disconnect] [list $input connect $candidate]
+  foreach option $options {
+    {*}$estimate [list connect_branch $branch {*}$option]
     set gaps [branch_gaps $pin $targets]
-    set sharp [sharp_input $buffer]
-    if {$best eq "NULL" || $sharp > $best_sharp
+    set sharp [sharp_branch $branch [lindex $option 1]]
+    lassign $option candidate way
+    puts [format "  %-18s %-24s %-9s fast %6.1f slow %6.1f  %s" $pin [$candidate getName] \
+      [expr {$way ? "repeated" : "straight"}] {*}$gaps [expr {$sharp ? "sharp" : "slow edge"}]]
+    if {$best eq "" || $sharp > $best_sharp
         || ($sharp == $best_sharp && [worst_gap $gaps] < [worst_gap $best_gaps])} {
-      set best $candidate
+      set best $option
       set best_gaps $gaps
       set best_sharp $sharp
     }
   }
-  {*}$estimate [list $input disconnect] [list $input connect $best]
-  list $best $best_gaps
+  {*}$estimate [list connect_branch $branch {*}$best]
+  lassign $best source way
+  list [expr {$way ? "[$source getName] +repeater" : [$source getName]}] $best_gaps
 }
 
 proc placement_estimate {args} {
@@ -110,50 +175,175 @@ proc routing_estimate {args} {
 
 proc report_branches {title branches} {
   puts $title
-  puts [format "%-18s %-26s %8s %8s" pin source fast slow]
+  puts [format "%-18s %-36s %8s %8s" pin source fast slow]
   foreach {pin source gaps} $branches {
-    puts [format "%-18s %-26s %8.1f %8.1f" $pin $source {*}$gaps]
+    puts [format "%-18s %-36s %8.1f %8.1f" $pin $source {*}$gaps]
   }
 }
 
-# Clock tree stage: a buffer for every partition clock pin
+# Tree buffers whose net reaches nothing, taken out leaf first
+proc remove_idle_tree_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc existing_nets {names} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc new_clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The top's registers of a clock are clocked one stage later than the tree
+# gives them: a buffer goes in front of every tree buffer that a net that
+# partition branches may tap feeds, where that buffer leads to no such
+# net. The bank's partition latency (222 ps at the slow corner) nearly
+# equals the whole of the top's tree (283 ps), so without the stage its
+# branch had to start at the root, where no net reaches its pin within
+# the tree's slew.
+proc delay_top_registers {clock shared} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::register_delay_cell]
+  set count 0
+  foreach name [lsort -unique $shared] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getName] in $shared} {
+        continue
+      }
+      set delay [odb::dbInst_create $block $master delay_[$inst getName]]
+      set delayed [new_clock_net $block delay_net_[$inst getName]]
+      $iterm disconnect
+      $iterm connect $delayed
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $delayed
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "$clock: stages added in front of the top's registers: $count"
+}
+
+# Clock tree stage: a buffer and a repeater for every partition clock pin.
+# The choice is made twice: among the tree as built, and again once the
+# buffers that the first choice left idle are gone, which lightens the
+# nets above them.
 proc build_branches {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set branches {}
-  set sources [open $::build/branch_sources.txt w]
+  set all {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::blocks} {
       continue
     }
     foreach clock {clk reg_clk} {
-      set targets [branch_targets $inst $clock]
       set iterm [$inst findITerm $clock]
-      set candidates [path_up [$iterm getNet]]
+      set candidates [lmap net [path_up [$iterm getNet]] {$net getName}]
       set name [string map {. _} [$inst getName]]_$clock
       set buffer [odb::dbInst_create $block $master branch_$name]
-      set net [odb::dbNet_create $block branch_net_$name]
-      $net setSigType CLOCK
+      set net [new_clock_net $block branch_net_$name]
       $iterm disconnect
       $iterm connect $net
       [$buffer findITerm Y] connect $net
       lassign [$iterm getAvgXY] found x y
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect [[$block findBTerm $clock] getNet]
-
-      set pin "[$inst getName]/$clock"
-      lassign [pick_source $buffer $pin $targets $candidates placement_estimate] source gaps
-      lappend branches $pin [$source getName] $gaps
-      puts $sources [list [$buffer getName] {*}[lmap net $candidates {$net getName}]]
+      set repeater [odb::dbInst_create $block $master repeater_$name]
+      [$repeater findITerm Y] connect [new_clock_net $block repeater_net_$name]
+      $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+      $repeater setPlacementStatus PLACED
+      lappend all [dict create pin "[$inst getName]/$clock" buffer $buffer repeater $repeater \
+        names $candidates inst $inst clock $clock]
     }
   }
+  delay_top_registers clk [concat {*}[lmap branch $all {
+    expr {[dict get $branch clock] eq "clk" ? [dict get $branch names] : {}}
+  }]]
+  estimate_parasitics -placement
+  set all [lmap branch $all {
+    dict set branch targets [branch_targets [dict get $branch inst] [dict get $branch clock]]
+  }]
+  foreach pass {1 2} {
+    set branches {}
+    foreach branch $all {
+      dict set branch candidates [existing_nets [dict get $branch names]]
+      lappend branches [dict get $branch pin] {*}[pick_source $branch placement_estimate]
+    }
+    report_branches "partition clock branches on placement estimates, pass $pass, gap to the target (ps)" $branches
+    if {$pass == 1} {
+      puts "idle tree buffers removed: [remove_idle_tree_buffers]"
+    }
+  }
+
+  # Repeaters that no branch uses are taken out, and each branch's stages
+  # and candidates are kept for the global route stage.
+  set sources [open $::build/branch_sources.txt w]
+  set repeaters 0
+  foreach branch $all {
+    set repeater [dict get $branch repeater]
+    if {[repeated $branch]} {
+      set kept [$repeater getName]
+      incr repeaters
+    } else {
+      set net [[$repeater findITerm Y] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $net
+      set kept -
+    }
+    puts $sources [list [[dict get $branch buffer] getName] $kept \
+      {*}[lmap net [existing_nets [dict get $branch names]] {$net getName}]]
+  }
   close $sources
-  report_branches "partition clock branches on placement estimates, gap to the target (ps)" $branches
+  puts "partition clock branches: [llength $all], through a repeater: $repeaters"
+  estimate_parasitics -placement
 }
 
-# Global route stage: the same choice on routes
-proc tune_branches {} {
+# Global route stage: each branch's gap on the global routes, for the
+# record. The choice stays the clock tree stage's: global route estimates
+# read the top's deep tree 10% slower than extraction does and its short
+# branches less so, and choices made on them came out 10 to 20 ps later at
+# sign-off, where those on placement estimates came within about 10 ps.
+proc report_branch_gaps {} {
   set block [ord::get_db_block]
   set file [open $::build/branch_sources.txt]
   set saved [split [string trim [read $file]] \n]
@@ -161,17 +351,18 @@ proc tune_branches {} {
   set branches {}
   foreach entry $saved {
     set buffer [$block findInst [lindex $entry 0]]
+    set repeater [expr {[lindex $entry 1] eq "-" ? "NULL" : [$block findInst [lindex $entry 1]]}]
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set inst [$iterm getInst]
         set clock [[$iterm getMTerm] getName]
       }
     }
+    set head [expr {$repeater eq "NULL" ? $buffer : $repeater}]
+    set source [[$head findITerm A] getNet]
+    set label [expr {$repeater eq "NULL" ? [$source getName] : "[$source getName] +repeater"}]
     set pin "[$inst getName]/$clock"
-    set candidates [lmap name [lrange $entry 1 end] {$block findNet $name}]
-    set targets [branch_targets $inst $clock]
-    lassign [pick_source $buffer $pin $targets $candidates routing_estimate] source gaps
-    lappend branches $pin [$source getName] $gaps
+    lappend branches $pin $label [branch_gaps $pin [branch_targets $inst $clock]]
   }
   report_branches "partition clock branches on global routes, gap to the target (ps)" $branches
 }
