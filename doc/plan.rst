@@ -247,17 +247,18 @@ port buffers                        546 (545)        1,195 (1,188)    329 (1,542
 clock tree                          150 (195)        914 (819)        70 (75)
 tie cells                           138 (138)        4 (5)            6 (8)
 spare cells with their ties         289              578              85
-placed and routed                   27,985 (28,552)  58,634 (60,260)  7,876 (14,822)
+placed and routed                   27,985 (28,552)  58,634 (60,260)  7,856 (14,822)
 ==================================  ===============  ===============  ===============
 
-The block then holds 178,450 placed cells (four lanes, the bank and the top),
+The block then holds 178,430 placed cells (four lanes, the bank and the top),
 against 189,290 in release 1.0, of which 1,819 are spares. The top lost its
 port buffers in front of partition pins, and most of its repair buffers once
 placement stopped repairing on rough places and the router's buffering
 against coupling was turned off (run record Outline without port-buffer
 rows). Hold buffers are still the largest part of what the layout adds to
-the partitions. The top's clock tree includes the ten buffers of the
-partition clock branches.
+the partitions. The top's clock tree includes the ten buffers and six
+repeaters of the partition clock branches and the stage ahead of its own
+registers (clean run at commit ``ac78b46``).
 
 Pipeline
 --------
@@ -535,32 +536,56 @@ mean clock arrival at the registers, which keeps the depth of a tree off both
 sides of a port.
 
 Every partition clock pin has a branch of its own in the top: a buffer beside
-the pin, fed from one net on the pin's path up the tree. The net is chosen so
-that the pin's arrival plus the partition's mean latency meets the mean
-arrival at the top's registers, at the worse of the two corners. The bound on
-port-register skew is 30 ps for ``clk``, and we allow for it as follows.
+the pin (``BUFx12f``), fed from one net on the pin's path up the tree, either
+straight or through a second ``BUFx12f`` placed midway between that net's
+driver and the buffer. The net and the way are chosen so that the pin's
+arrival plus the partition's mean latency meets the mean arrival at the top's
+registers, at the worse of the two corners, among the choices that keep both
+buffers' inputs within the tree's 70 ps. The partition's latency is read in
+its timing view's session behind a ``BUFx12f`` drive at its clock pin, as the
+branch gives it. The clock tree stage makes the choice on placement
+estimates, in two passes: the tree buffers that the first pass leaves with
+nothing to drive (the leaves that held only a partition pin) are taken out,
+which lightens the nets above them, and the second pass chooses again.
 
-==================================================  ===========
-Term                                                ``clk``
-==================================================  ===========
-bound on a copy's mean skew to the far registers    30 ps
-half the step between nets on a pin's path          about 5 ps
-corner split of the tree ratios (1.6 against 1.8)   about 8 ps
-pin slew and routed wires, common to the copies     5 to 10 ps
-expected worst skew                                 about 13 ps
-margin                                              about 17 ps
-==================================================  ===========
+The top's own ``clk`` registers are clocked one ``BUFx12f`` stage below the
+nets that the branches tap: the stage goes in front of each tree buffer that
+such a net feeds and that leads to none. The bank's partition latency is
+222 ps at the slow corner against 283 ps for the top's whole tree without the
+stage, so its branch had to start at the root, where no net reaches its pin
+within the tree's transition, and the lanes at the die's corners took a leaf
+one level too deep. The stage moves the top's mean arrival to 306 ps.
 
-The third row comes from the partitions' trees, whose slow-corner delay is
-1.6 times the fast one, against 1.8 for the top's, so a branch that meets one
-corner misses the other by about 15 ps and the choice splits it. The fourth
-was measured as the difference between the global route estimate and flat
-timing.
+The bound on port-register skew is 30 ps for ``clk``, and we allow for it as
+follows.
+
+====================================================  ===========
+Term                                                  ``clk``
+====================================================  ===========
+bound on a copy's mean skew to the far registers      30 ps
+half the step between neighbouring choices            5 to 10 ps
+corner split of the tree ratios (1.6 against 1.7)     about 7 ps
+placement estimate against flat timing, routed        -7 to +4 ps
+expected worst skew                                   about 15 ps
+margin                                                about 15 ps
+====================================================  ===========
+
+The second row comes from the gaps of a branch's candidates, straight and
+repeated, in the clock tree stage's log, which lie 10 to 20 ps apart. The third comes from
+the partitions' trees, whose slow-corner delay is 1.6 times the fast one,
+against 1.7 for the top's, so a branch that meets one corner misses the other
+by some 10 to 15 ps and the choice splits it. The fourth was measured on the
+release 1.1 layouts. Global route estimates read the top's deep tree about
+10% slower than extraction does and its short branches less so: a choice
+made on them came out 11 to 27 ps later in flat timing at the slow corner,
+and the stage that re-chose on them was dropped (run record Partition clock
+branches).
 
 The flat timing check prints the skew and the margin left for every copy at
-both corners. On the release layouts (run record Clean sign-off run) the
-``clk`` skew lies between -0.9 and +12.5 ps, a margin of 17.5 ps or more. ``reg_clk`` is bounded by its 100 ps setup
-uncertainty and lies within 48 ps.
+both corners. On the clean run at commit ``ac78b46`` (run record Partition
+clock branches) the ``clk`` skew lies between -11.8 and +10.3 ps, a margin of
+18.2 ps or more. ``reg_clk`` is bounded by its 100 ps setup uncertainty and
+lies within 46 ps.
 
 ``reg_clk`` drives only the ring nodes, about 110 flops in
 each partition, and its tree is small.
@@ -648,9 +673,10 @@ adds. Each SRAM's clock buffer is a ``BUFx12f``, about 60 ps into its 50 fF,
 and a partition clock branch of the top takes its source from a net that
 keeps the branch input within the tree's figure before it weighs the
 branch's arrival. The check on the final layouts is ``make check-clock-slew``,
-one of the own checks of ``make signoff``. In the clean run of release 1.1
+one of the own checks of ``make signoff``. In the clean run at commit ``ac78b46``
 the worst pins at the slow corner read 63.1 ps in the lane, 64.0 ps in the
-bank and 65.6 ps in the top.
+bank and 59.1 ps in the top (65.6 ps before the change of the partition
+clock branches).
 
 Resets
 ------

@@ -5,34 +5,40 @@ Release 1.1
 -----------
 
 Release 1.1 takes the port-buffer rows out of the die, adds spare cells at
-every level, limits clock transitions, and explains and cuts the cells that
-the layout adds. The RTL is still the one frozen at commit ``49fc688``. Its
-candidate is the commit that adds this section, whose run records describe
-the clean run at commit ``7e89a70``. It is not released: the top keeps one item open that
-the sign-off command cannot judge for this floorplan, so ``make signoff
-SIGNOFF_FLAGS=--release`` cannot pass at the top, and the release runs were
-not made.
+every level, limits clock transitions, explains and cuts the cells that the
+layout adds, and balances the top's partition clock branches. The RTL is
+still the one frozen at commit ``49fc688``. Its candidate is the commit that
+adds the run records of the clean run at commit ``ac78b46``. It is not
+released: the top keeps one item open that the sign-off command cannot judge
+for this floorplan, so ``make signoff SIGNOFF_FLAGS=--release`` cannot pass
+at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Clean run, commit 7e89a70
+     - Clean run, commit ac78b46
    * - ``cqd_lane``
      - SIGNOFF PASS, 28 checks passed
    * - ``cqd_bank``
      - SIGNOFF PASS, 28 checks passed
    * - ``cqd_top``
-     - SIGNOFF OPEN, 28 checks passed, ``electrical`` open on the tool
-       row only
+     - SIGNOFF FAIL, 27 checks passed: ``electrical`` open on the tool row,
+       and ``mutants`` failed when the synthesis tool inside the sign-off
+       command crashed reading the RTL; the group passed when run
+       again alone on the same clone
    * - own checks
-     - scan shift, reset unknowns, physical targets with the ratio, IR
-       share, facing ports and clock transitions pass; flat timing fails
-       on ``clk`` skew across ``u_lane3`` (34.3 ps against 30 ps)
+     - scan shift, reset unknowns, flat timing with skew per copy, physical
+       targets with the ratio, IR share, facing ports and clock transitions
+       all pass
 
 The clean run was one ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--record``
-from a fresh clone with an empty ``build/``, which ended after 3,917 s with exit 2, from the failed flat check
-(run record Outline without port-buffer rows).
+from a fresh clone with an empty ``build/``, which ended after 3,341 s with
+exit 2, from the top's verdict (run record Partition clock branches). The
+clean run before it, at commit ``7e89a70``, built the same partitions and
+gave the outline's before-and-after figures (run record Outline without
+port-buffer rows); it failed flat timing on ``clk`` skew across ``u_lane3``
+(34.3 ps against 30 ps), which commit ``ac78b46`` fixed.
 
 What changed:
 
@@ -40,14 +46,16 @@ What changed:
   The lanes and the bank partition stand at the die edge, the block pins
   that lead into a partition face its pin with no top buffer, and the
   channels between lanes are 6.48 um with no rows.
-* Placed cells fell from 189,290 to 178,422 over the block, the top's
-  from 14,822 to 7,876, with 1,819 spare cells added.
+* Placed cells fell from 189,290 to 178,402 over the block, the top's
+  from 14,822 to 7,856, with 1,819 spare cells added.
 * Spare cells: 272 in the lane, 544 in the bank and 80 in the top, with a
   tie cell for each group of 16, listed in the hand-off's
   ``spare_cells.csv``.
 * Clock-path transitions are limited to 80 ps in every mode, and the worst
-  pin reads 65.6 ps (a ``reg_clk`` leaf
-  buffer of the top) at the slow corner.
+  pin reads 64.0 ps (a bank SRAM clock buffer) at the slow corner.
+* The top's partition clock branches may take a repeater, the top's own
+  registers are clocked one stage below the nets they tap, and the flat
+  ``clk`` skew at every partition copy lies within 11.8 ps (bound 30 ps).
 * The top's supply mesh has a ring in the die margin, which joins the straps
   over the bank partition.
 
@@ -63,11 +71,13 @@ Open items of release 1.1:
      - 1,339 block pins meet a partition with no top buffer
      - the command times the top by the partitions' timing views and cannot
        see their port buffers; ``make check-facing-ports`` shows each pin
-       reaching one port buffer alone (fault of the tool, pending)
-   * - ``clk`` skew across ``u_lane3`` (flat timing)
-     - 34.3 ps slow, 32.1 ps fast, against 30 ps
-     - the lane 3 branch takes a late leaf, because the nets above reach its
-       pin over wires slower than the tree's 70 ps aim (pending)
+       reaching one port buffer alone (fault of the tool, pending; tried
+       again with signoff 1.6d on 2026-12-26, unchanged)
+   * - Mutant draw of the top in the clean run
+     - the RTL read crashed (segmentation fault)
+     - the synthesis tool that the sign-off command runs stopped with a
+       segmentation fault; the group passed when run again alone on the
+       same clone (a fault of the installed tool, seen once)
    * - Coupling
      - not analysed
      - the top's router no longer buffers against it, and sign-off has no
@@ -77,8 +87,9 @@ Open items of release 1.1:
      - the top has no rows east of the bank partition (review row F4)
 
 The open items of release 1.0 below stand too, apart from the clock slew
-check, which now runs, and the placed cells and input-queue hold buffers,
-which are smaller.
+check, which now runs, the placed cells and input-queue hold buffers, which
+are smaller, and the clock branch estimate, which the branches no longer
+rest on.
 
 Release 1.0
 -----------

@@ -229,3 +229,29 @@ more hold slack than the netlist (``rw1_valid``, slow), as before. The
 partitions' worst hold against their budgets is now on the register-fed
 inputs (``rec_entry`` +7.4 ps and ``occ_level`` +7.9 ps at the fast corner),
 which keep their budget's hold alone since this release.
+
+After the change of the partition clock branches
+------------------------------------------------
+
+The clean run at commit ``ac78b46`` (run record Partition clock branches)
+wrote the hand-off again, and ``tests/handoff/run_trial.sh`` ran on it from a
+bare folder in 3 minutes 25 seconds::
+
+    supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
+    chip floorplan: die 520.0 by 400.0 um, block at (80.028, 70.2), 53 ports
+    top cell cqd_top: 317.088 by 228.960 um from (0.000, 0.000), abstract 317.088 by 228.960 um
+    pins: 1689 in the abstract with 1769 rectangles, 0 without a pin shape, 0 without a label
+    gds check: PASS
+    func   fast       47     289.0 rw2_ready          19.6 rr_in_data        293.2 rw2_ready          10.5 rr_in_data     +175.6 rst_n            +11.2 rw1_valid
+    func   slow       47     134.7 rw3_ready          54.0 rr_in_data        147.3 rw3_ready          38.1 rr_in_data     +291.0 rst_n            +20.9 rw2_ready
+    cqd_bank_func_fast: 40 ports, worst setup 233.3 ps (rw_ready), worst hold 7.4 ps (rec_entry)
+    cqd_lane_func_fast: 38 ports, worst setup 121.0 ps (alloc_enq_bank), worst hold 7.9 ps (occ_level)
+    port timing: no negative slack
+
+The columns of the two ``func`` lines are those of the table above: mode,
+corner, ports, the chip's worst setup and hold, the netlist's, and the
+largest gaps between the two. The block's netlist now reads its thinnest
+hold at ``rr_in_data``, +10.5 ps at the fast corner, where it read +5.1 ps at
+``cpl3_data`` before the change: the lanes' registers now stand a little
+ahead of the top's instead of behind them. The partitions' figures are
+unchanged, as their layouts are.

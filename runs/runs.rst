@@ -284,3 +284,56 @@ figures with it.
      - 0
      - 0 (sign-off)
      - 994
+   * - `Partition clock branches <partition_clocks.rst>`_
+     - 49fc688
+     - ``cqd_top``
+     - GDS, first trial on the build of 7e89a70 (repeaters, idle tree
+       buffers out); flat ``clk`` skew 30.8 ps at ``u_lane2``
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS, second trial (the top's register stage, no choice at global
+       route); SIGNOFF OPEN (port buffers, tool row); flat check passes
+     - +147.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 990
+   * - 
+     - 49fc688
+     - ``cqd_lane``
+     - GDS; SIGNOFF PASS from a fresh clone, commit ac78b46
+     - +61.2 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,128
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS; SIGNOFF PASS, commit ac78b46
+     - +90.7 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 10,731
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; SIGNOFF FAIL, commit ac78b46 (mutant draw's RTL read crashed;
+       port buffers open, tool row); flat ``clk`` skew within 11.8 ps
+     - +147.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 990

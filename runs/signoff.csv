@@ -37,17 +37,17 @@ cqd_top,bench_completions_per_cycle,3.658
 cqd_top,bench_idle_latency_cycles,13
 cqd_top,bench_mbist_cycles,2565
 cqd_top,bench_storm_completions_per_cycle,3.61
-cqd_top,cell_area_um2,994.341
+cqd_top,cell_area_um2,989.69
 cqd_top,core_area_um2,11948.6
 cqd_top,die_area_um2,72600.5
 cqd_top,excepted_endpoints,1080
 cqd_top,exceptions,12
-cqd_top,hold_slack_ns,0.005023
+cqd_top,hold_slack_ns,0.009322
 cqd_top,max_delays_ns,11
 cqd_top,multicycles,3
 cqd_top,period_ns,1
-cqd_top,power_mw,229.482
-cqd_top,setup_slack_ns,0.156736
+cqd_top,power_mw,229.479
+cqd_top,setup_slack_ns,0.147182
 cqd_top,synth_cells,5225
 cqd_top,timed_endpoints,15682
-cqd_top,wire_length_um,189890
+cqd_top,wire_length_um,190103
