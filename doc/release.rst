@@ -11,7 +11,8 @@ still the one frozen at commit ``49fc688``. Its candidate is the commit that
 adds the run records of the clean run at commit ``ac78b46``. It is not
 released: the top keeps one item open that the sign-off command cannot judge
 for this floorplan, so ``make signoff SIGNOFF_FLAGS=--release`` cannot pass
-at the top.
+at the top. The release run at the candidate commit ``44eb10c`` confirms it
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +40,25 @@ clean run before it, at commit ``7e89a70``, built the same partitions and
 gave the outline's before-and-after figures (run record Outline without
 port-buffer rows); it failed flat timing on ``clk`` skew across ``u_lane3``
 (34.3 ps against 30 ps), which commit ``ac78b46`` fixed.
+
+The release run was ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
+commit ``44eb10c`` on the clean run's build. It rebuilt nothing but the
+hand-off's listings, since no input of synthesis or layout had changed, ran
+every check again against the release bars and ended after 3,666 s with exit
+2::
+
+    cqd_lane: SIGNOFF PASS cqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    cqd_bank: SIGNOFF PASS cqd_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    cqd_top: SIGNOFF FAIL cqd_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  electrical   18 of 19 items passed, 27 s
+            fail port_buffers: 1339 ports meet logic with no buffer or pad between: cpl0_data[0], ...
+    PASS  mutants      2 of 2 items passed, 1221 s
+
+The lane and the bank partition meet the release bars, with their ``record``
+checks comparing every figure with ``runs/signoff.csv``. At the top every
+check passes but ``electrical``, whose port-buffer item the release bars do
+not let stand open, and the mutant draw that had crashed in the clean run
+passed. All seven own checks passed again.
 
 What changed:
 

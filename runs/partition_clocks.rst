@@ -256,3 +256,14 @@ The routed top of the clean run at ``ac78b46``.
 The sign-off command's port-buffer item was tried again with signoff 1.6d
 on the clean run's layouts of ``7e89a70`` before the change
 (``--only electrical``): the same 1,339 ports fail, so the row stays.
+
+Release run
+-----------
+
+``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at the candidate commit
+``44eb10c``, on the clean run's build, rebuilt nothing but the hand-off's
+listings and ended after 3,666 s with exit 2: ``cqd_lane`` and ``cqd_bank``
+SIGNOFF PASS with 29 checks each, ``cqd_top`` SIGNOFF FAIL with 29 checks
+passed and ``electrical`` failed on the port-buffer item, which the release
+bars do not let stand open. The top's mutant draw passed (2 of 2 items,
+1,221 s), and all seven own checks passed.
