@@ -6,23 +6,9 @@ if {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne ""} {
   set mode_sdc $::env(MODE_SDC)
 }
 
-proc fail {reason} {
-  puts "FAIL $::level $::corner $::mode: $reason"
-  exit 1
-}
-
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "missing $path"
-  }
-  return $path
-}
-
-file mkdir $out
-set figures [open $out/figures.txt w]
-proc figure {args} {
-  puts $::figures [join $args \t]
-}
+set session_name "$level $corner $mode"
+source scripts/session_figures.tcl
+open_figures $out \t
 
 # Layout and constraints
 # The final database is written by the layout tool in a schema that this

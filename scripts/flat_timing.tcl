@@ -16,26 +16,9 @@ if {[info exists ::env(SPEF_OVERRIDES)]} {
 }
 set blocks {cqd_lane cqd_bank}
 
-proc fail {reason} {
-  puts "FAIL $::corner $::mode: $reason"
-  exit 1
-}
-
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "missing $path"
-  }
-  return $path
-}
-
-# Every figure goes to one file that the summary reads, closed by a last line
-# only once all of them are in.
-file mkdir $out
-set figures [open $out/figures.txt w]
-proc figure {args} {
-  puts $::figures [join $args " "]
-  flush $::figures
-}
+set session_name "$corner $mode"
+source scripts/session_figures.tcl
+open_figures $out " "
 
 proc ps {seconds} {
   format %.1f [sta::time_sta_ui $seconds]

@@ -10,6 +10,7 @@ import subprocess
 import sys
 import time
 
+from cell_models import write_cell_models
 from readable import CannotRun, read_text
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -21,9 +22,6 @@ MACRO_CELLS = ["fakeregfile_128x64", "fakeregfile_32x46", "fakeram_256x64"]
 FAULT_PACKAGE = "tb/models/cqd_fault_pkg.sv"
 CLOCK_GATE_MODEL = "tb/models/ICGx1_ASAP7_75t_L.sv"
 MACRO_BENCH = "tests/mbist_macros_tb.sv"
-KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-             "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-             "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 
 
 def write_list(path, files):
@@ -33,37 +31,6 @@ def write_list(path, files):
     with open(path, "w") as file:
         file.write("\n".join(os.path.abspath(name) for name in files) + "\n")
     return path
-
-
-# Cell models
-# The kit ships RVT models only, so they are copied under the LVT and SLVT
-# names. Every flop output gets 10 ps, because with a zero-delay clock tree
-# a flop behind a deeper branch would otherwise take its neighbour's new
-# value.
-def write_cell_models(folder):
-    if not os.environ.get("FLOW_HOME"):
-        raise CannotRun("FLOW_HOME is not set, so the kit's cell models cannot be found")
-    kit = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
-    os.makedirs(folder, exist_ok=True)
-    written = []
-    delayed = 0
-    for threshold in ["L", "SL"]:
-        for name in KIT_FILES:
-            text = read_text(os.path.join(kit, name), "cell models")
-            text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text)
-            text, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_\w+)\);", r"\1buf #(0.01) (\2, \3);",
-                                  text, flags=re.M)
-            delayed += count
-            path = os.path.join(folder, name.replace("_RVT_", f"_{threshold}_"))
-            with open(path, "w") as file:
-                file.write(text)
-            written.append(path)
-    if delayed == 0:
-        raise CannotRun("no flop output found in the cell models to delay")
-    path = os.path.join(folder, "tapcell_L.v")
-    with open(path, "w") as file:
-        file.write("module TAPCELL_ASAP7_75t_L;\nendmodule\n")
-    return written + [path]
 
 
 # Instances of the given cells in a netlist, by cell
