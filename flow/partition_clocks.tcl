@@ -341,8 +341,9 @@ proc build_branches {} {
 # Global route stage: each branch's gap on the global routes, for the
 # record. The choice stays the clock tree stage's: global route estimates
 # read the top's deep tree 10% slower than extraction does and its short
-# branches less so, and choices made on them came out 10 to 20 ps later at
-# sign-off, where those on placement estimates came within about 10 ps.
+# branches less so, and choices made on them came out 5 to 27 ps later in
+# flat timing, and those on placement estimates 4 to 17 ps, about 5 ps of
+# which was the latency files' own error.
 proc report_branch_gaps {} {
   set block [ord::get_db_block]
   set file [open $::build/branch_sources.txt]
