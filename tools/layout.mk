@@ -124,3 +124,15 @@ layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
 
 .SECONDARY:
 FORCE:
+
+# The router's estimate of each final layout's slack with coupling, which
+# sign-off does not time. A report only, outside make signoff.
+.PHONY: coupling-estimate
+coupling-estimate:
+	@for level in $(LAYOUT_LEVELS); do \
+	  mkdir -p $(BUILD_DIR)/$$level/reports; \
+	  echo "coupling estimate $$level"; \
+	  $(call layout_env,$$level) $(LAYOUT_TOOL) tools/coupling_estimate.tcl \
+	    > $(BUILD_DIR)/$$level/reports/coupling.rpt 2>&1 || { tail -20 $(BUILD_DIR)/$$level/reports/coupling.rpt; exit 1; }; \
+	  grep -E '^(without|with) coupling|^corner' $(BUILD_DIR)/$$level/reports/coupling.rpt; \
+	done

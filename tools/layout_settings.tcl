@@ -7,3 +7,14 @@
 if {[llength $::blocks] > 0 && [llength [info commands set_signoff_parts]] > 0} {
   set_signoff_parts -noise_cures 0
 }
+
+# Every stage times and repairs with the late edges that switching
+# neighbours slow down, by the nets' timing windows, and the early edges
+# that they hasten. Sign-off times without coupling, and the partitions of
+# the first release 1.1 layouts, which met it, read up to 151 ps short of
+# setup and 58 ps short of hold with coupling (run record Coupling).
+proc time_with_coupling {} {
+  if {[llength [info commands set_signoff_aim]] > 0} {
+    set_signoff_aim -placed -coupling 2
+  }
+}
