@@ -137,6 +137,11 @@ proc read_constraints {} {
     set_false_path -setup -from [get_ports scan_en]
     set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports scan_in*]
   }
+
+  # Timing with coupling, where the router's settings give it
+  if {[llength [info procs time_with_coupling]] > 0} {
+    time_with_coupling
+  }
 }
 
 # Stage databases
