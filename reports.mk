@@ -24,3 +24,10 @@ macro-paths:
 # Chains traced through the netlists, and the registers around each macro
 macro-scan:
 	$(CHECK_PYTHON) scripts/macro_scan.py --build $(or $(BUILD_DIR),build) --out $(MACRO_REPORTS)/scan/summary.txt
+
+# Flat timing with the coupling capacitance of data nets doubled for setup
+# and left out for hold, at both corners in function. A bound, which
+# sign-off does not time; a report only, outside make signoff.
+.PHONY: coupling-bound
+coupling-bound:
+	$(CHECK_PYTHON) scripts/coupling_bound.py --build $(or $(BUILD_DIR),build)

@@ -127,6 +127,55 @@ if {$mode eq "shift"} {
 }
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 
+# Clock nets, for the coupling bound, which keeps their coupling as it is
+# The walk follows every pin that an edge reaches, down into the partitions
+# through their clock pins, and stops at register clock pins.
+proc write_clock_nets {path} {
+  set queue {}
+  foreach clock [all_clocks] {
+    lappend queue {*}[get_property $clock sources]
+  }
+  set nets {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue driver]
+    # A port or a partition's clock pin names the net behind it.
+    set net [get_nets -quiet [get_full_name $driver]]
+    if {$net eq ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    }
+    if {$net eq "" || [dict exists $nets [get_full_name $net]]} {
+      continue
+    }
+    dict set nets [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_hierarchical]} {
+        lappend queue $pin
+        continue
+      }
+      if {[llength [get_property $pin clocks]] == 0 || [get_property $pin is_register_clock]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[llength [get_property $output clocks]] > 0} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  set file [open $path w]
+  puts $file [join [lsort [dict keys $nets]] \n]
+  close $file
+  figure clock_nets [dict size $nets]
+}
+
+if {[info exists ::env(CLOCK_NETS)]} {
+  write_clock_nets $::env(CLOCK_NETS)
+  figure complete
+  close $figures
+  exit 0
+}
+
 # Slack
 foreach {check label} {max setup min hold} {
   set worst [sta::worst_slack_cmd $check]
