@@ -315,22 +315,27 @@ proc build_branches {} {
     }
   }
 
-  # Repeaters that no branch uses are taken out, and each branch's stages
-  # and candidates are kept for the global route stage.
-  set sources [open $::build/branch_sources.txt w]
+  # Repeaters that no branch uses are taken out, and so are the tree
+  # buffers that the second choice or a removed repeater left idle. Each
+  # branch's stages and candidates are kept for the global route stage.
   set repeaters 0
+  set kept {}
   foreach branch $all {
     set repeater [dict get $branch repeater]
     if {[repeated $branch]} {
-      set kept [$repeater getName]
+      dict set kept [dict get $branch pin] [$repeater getName]
       incr repeaters
     } else {
       set net [[$repeater findITerm Y] getNet]
       odb::dbInst_destroy $repeater
       odb::dbNet_destroy $net
-      set kept -
+      dict set kept [dict get $branch pin] -
     }
-    puts $sources [list [[dict get $branch buffer] getName] $kept \
+  }
+  puts "idle tree buffers removed after the second choice: [remove_idle_tree_buffers]"
+  set sources [open $::build/branch_sources.txt w]
+  foreach branch $all {
+    puts $sources [list [[dict get $branch buffer] getName] [dict get $kept [dict get $branch pin]] \
       {*}[lmap net [existing_nets [dict get $branch names]] {$net getName}]]
   }
   close $sources
