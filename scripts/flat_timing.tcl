@@ -146,8 +146,13 @@ proc write_clock_nets {path} {
     if {$net eq "" || [dict exists $nets [get_full_name $net]]} {
       continue
     }
+    # A net that drives nothing has no wire to scale.
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
     dict set nets [get_full_name $net] 1
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach pin $loads {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell is_hierarchical]} {
         lappend queue $pin
