@@ -8,7 +8,7 @@ import shutil
 import sys
 
 from flat_timing import command, run, session_environment
-from readable import CannotRun, read_text
+from readable import CannotRun, read_text, write_summary
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 os.chdir(root)
@@ -200,11 +200,7 @@ def main():
         lines.append(f"FAIL clock slew: {failed} of {len(results)} level, corner and mode runs failed")
     else:
         lines.append(f"PASS clock slew: all {len(results)} level, corner and mode runs")
-    text = "\n".join(lines) + "\n"
-    with open(os.path.join(options.out, "summary.txt"), "w") as file:
-        file.write(text)
-    print(text, end="")
-    return 1 if failed else 0
+    return write_summary(options.out, lines, failed)
 
 
 if __name__ == "__main__":

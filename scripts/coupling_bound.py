@@ -7,7 +7,7 @@ import os
 import sys
 
 import flat_timing
-from readable import CannotRun
+from readable import CannotRun, write_summary
 
 # Factors on the coupling capacitance of data nets, grounded. A neighbour
 # that switches the other way at the same time doubles it, one that switches
@@ -191,11 +191,7 @@ def main():
         lines.append(f"FAIL coupling bound: {failed} of {len(results)} sessions did not give their figures")
     else:
         lines.append(f"DONE coupling bound: {len(results)} sessions; the figures above are bounds, not a verdict")
-    text = "\n".join(lines) + "\n"
-    with open(os.path.join(options.out, "summary.txt"), "w") as file:
-        file.write(text)
-    print(text, end="")
-    return 1 if failed else 0
+    return write_summary(options.out, lines, failed)
 
 
 if __name__ == "__main__":

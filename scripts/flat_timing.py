@@ -10,6 +10,8 @@ import subprocess
 import sys
 import time
 
+from readable import write_summary
+
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 os.chdir(root)
 
@@ -324,11 +326,7 @@ def main():
                      + (", inputs inconsistent" if problems else ""))
     else:
         lines.append(f"PASS flat timing: all {len(results)} corner and mode runs")
-    text = "\n".join(lines) + "\n"
-    with open(os.path.join(options.out, "summary.txt"), "w") as file:
-        file.write(text)
-    print(text, end="")
-    return 1 if failed else 0
+    return write_summary(options.out, lines, failed or problems)
 
 
 if __name__ == "__main__":

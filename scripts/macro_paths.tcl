@@ -8,17 +8,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_cells {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64}
 set blocks {cqd_lane cqd_bank}
 
-proc fail {reason} {
-  puts "FAIL $::level $::corner: $reason"
-  exit 1
-}
-
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "missing $path"
-  }
-  return $path
-}
+set session_name "$level $corner"
+source scripts/session_figures.tcl
 
 # Cells and macros
 # The first library read sets the units, so the cells come before the macros.
