@@ -232,33 +232,37 @@ Placed and routed
 The layout adds hold buffers, repair buffers on long wires and slow nets,
 port buffers, the clock tree, tie cells and spare cells. Timing repair also
 replaces a few synthesis cells. The counts below are those of the final DEFs
-of the clean sign-off run of release 1.1 (run record Outline without
-port-buffer rows), without filler, decap, tap cells and macros, which is how
-sign-off counts ``placed_cells``. Release 1.0's counts are in brackets.
+of the clean sign-off run at commit ``dabae9d`` (run record Coupling), in
+which every layout stage times with coupling, without filler, decap, tap
+cells and macros, which is how sign-off counts ``placed_cells``. The counts
+of the release 1.1 candidate before that change are in brackets.
 
 ==================================  ===============  ===============  ===============
 Cells                               ``cqd_lane``     ``cqd_bank``     ``cqd_top``
 ==================================  ===============  ===============  ===============
 synthesis                           24,346           49,633           5,225
-synthesis cells left after repair   23,995 (24,192)  49,014 (49,132)  5,207 (5,220)
-hold buffers                        1,654 (2,130)    3,087 (5,243)    258 (209)
-timing and wire repair              1,213 (1,352)    3,842 (3,873)    1,921 (7,768)
-port buffers                        546 (545)        1,195 (1,188)    329 (1,542)
-clock tree                          150 (195)        914 (819)        70 (75)
-tie cells                           138 (138)        4 (5)            6 (8)
-spare cells with their ties         289              578              85
-placed and routed                   27,985 (28,552)  58,634 (60,260)  7,856 (14,822)
+synthesis cells left after repair   23,899 (23,992)  49,013 (49,003)  5,206 (5,206)
+hold buffers                        5,742 (1,654)    16,161 (3,087)   837 (244)
+timing and wire repair              2,377 (1,213)    5,246 (3,842)    2,005 (1,907)
+port buffers                        545 (546)        1,601 (1,195)    329 (329)
+clock tree                          194 (150)        1,019 (914)      73 (67)
+tie cells                           137 (137)        4 (3)            17 (18)
+spare cells with their ties         289 (289)        595 (578)        85 (85)
+placed and routed                   33,183 (27,981)  73,639 (58,622)  8,552 (7,856)
 ==================================  ===============  ===============  ===============
 
-The block then holds 178,430 placed cells (four lanes, the bank and the top),
-against 189,290 in release 1.0, of which 1,819 are spares. The top lost its
-port buffers in front of partition pins, and most of its repair buffers once
-placement stopped repairing on rough places and the router's buffering
-against coupling was turned off (run record Outline without port-buffer
-rows). Hold buffers are still the largest part of what the layout adds to
-the partitions. The top's clock tree includes the ten buffers and six
+The block then holds 214,923 placed cells (four lanes, the bank and the top),
+against 178,402 before the layout timed with coupling and 189,290 in
+release 1.0, of which 1,836 are spares. The top lost its port buffers in
+front of partition pins, and most of its repair buffers once placement
+stopped repairing on rough places and the router's buffering against
+coupling was turned off (run record Outline without port-buffer rows).
+Hold buffers are the largest part of what the layout adds to the partitions,
+and timing with coupling more than tripled them: a neighbour that switches
+with a short path hastens it. About two fifths of them lead only to scan
+inputs, where every chain shifts at once. The top's clock tree includes the ten buffers and six
 repeaters of the partition clock branches and the stage ahead of its own
-registers (clean run at commit ``ac78b46``).
+registers.
 
 Pipeline
 --------
@@ -582,10 +586,12 @@ and the stage that re-chose on them was dropped (run record Partition clock
 branches).
 
 The flat timing check prints the skew and the margin left for every copy at
-both corners. On the clean run at commit ``ac78b46`` (run record Partition
-clock branches) the ``clk`` skew lies between -11.8 and +10.3 ps, a margin of
-18.2 ps or more. ``reg_clk`` is bounded by its 100 ps setup uncertainty and
-lies within 46 ps.
+both corners. On the clean run at commit ``dabae9d`` (run record Coupling)
+the ``clk`` skew lies between -0.9 and +20.6 ps, a margin of 9.4 ps or more.
+The lanes' own trees grew later when the layout began to time with
+coupling (185 ps of latency at the slow corner, against 152 ps), and the
+branches make up for most of it. ``reg_clk`` is bounded by its 100 ps setup
+uncertainty and lies within 8.1 ps.
 
 ``reg_clk`` drives only the ring nodes, about 110 flops in
 each partition, and its tree is small.
@@ -673,10 +679,9 @@ adds. Each SRAM's clock buffer is a ``BUFx12f``, about 60 ps into its 50 fF,
 and a partition clock branch of the top takes its source from a net that
 keeps the branch input within the tree's figure before it weighs the
 branch's arrival. The check on the final layouts is ``make check-clock-slew``,
-one of the own checks of ``make signoff``. In the clean run at commit ``ac78b46``
-the worst pins at the slow corner read 63.1 ps in the lane, 64.0 ps in the
-bank and 59.1 ps in the top (65.6 ps before the change of the partition
-clock branches).
+one of the own checks of ``make signoff``. In the clean run at commit ``dabae9d``
+the worst pins at the slow corner read 64.8 ps in the lane, 64.2 ps in the
+bank and 57.7 ps in the top.
 
 Resets
 ------
@@ -1046,8 +1051,8 @@ For example, the lane's width is (3,729 / 0.54 + 587) / 49.68 = 150.81 um,
 which rounds up to 150.82 um at the 0.054 um site.
 
 Clock tree, hold repair and routing add cells, mostly hold buffers. In the
-clean run of release 1.1 the routed lane holds 27,981 cells at 59.8%
-utilization and the routed bank partition 58,622 at 56.9%, against 24,346
+clean run at commit ``dabae9d`` the routed lane holds 33,183 cells at 65.9%
+utilization and the routed bank partition 73,639 at 63.4%, against 24,346
 and 49,633 at synthesis.
 
 The top's own cells take about 740 um2 at synthesis, a tenth of the column.
@@ -1115,21 +1120,22 @@ group has a tie cell that holds its inputs low.
 
 The placement stage counts the level's cells after timing repair, takes 1%
 of them and rounds up to whole groups. The clock tree and hold repair add
-cells after that, so the spares come to a little under 1% of the routed
+cells after that, a fifth of them in the partitions now that the layout
+times with coupling, so the spares come to 0.76 to 0.94% of the routed
 cells.
 
 ============  ===============  ======  ===========  =====  ============  =============
 Level         Cells before     Groups  Spare cells  Tie    Routed cells  Spares in the
               the spares                            cells                routed cells
 ============  ===============  ======  ===========  =====  ============  =============
-``cqd_lane``  25,930           17      272          17     27,985        0.97%
-``cqd_bank``  54,040           34      544          34     58,634        0.93%
-``cqd_top``   7,459            5       80           5      7,876         1.02%
+``cqd_lane``  26,510           17      272          17     33,183        0.82%
+``cqd_bank``  55,288           35      560          35     73,639        0.76%
+``cqd_top``   7,522            5       80           5      8,552         0.94%
 ============  ===============  ======  ===========  =====  ============  =============
 
-For example, the lane has 25,930 cells when the spares go in, 1% of that is
-259 cells, and 259 / 16 rounds up to 17 groups. The figures are those of
-the clean sign-off run of release 1.1.
+For example, the lane has 26,510 cells when the spares go in, 1% of that is
+266 cells, and 266 / 16 rounds up to 17 groups. The figures are those of
+the clean sign-off run at commit ``dabae9d``.
 
 Mix
 ~~~
@@ -1288,6 +1294,12 @@ Each mode is timed at the slow and fast corners with extracted parasitics.
 The macros have a typical view only, so they take twice the derate (10%), and a
 figure that rests on them is an estimate. The partitions' port budgets are
 derived in Port budgets, and the top is also timed flat across both levels.
+
+Sign-off counts a neighbour's capacitance as grounded. More than half of a
+net's wire capacitance is to its neighbours here, so every layout stage also
+times and repairs with the router's estimate of coupling: a neighbour that
+switches against a net slows its late edge, and one that switches with it
+hastens its early edge (run record Coupling).
 
 Departures from the architecture
 --------------------------------

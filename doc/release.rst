@@ -6,59 +6,38 @@ Release 1.1
 
 Release 1.1 takes the port-buffer rows out of the die, adds spare cells at
 every level, limits clock transitions, explains and cuts the cells that the
-layout adds, and balances the top's partition clock branches. The RTL is
-still the one frozen at commit ``49fc688``. Its candidate is the commit that
-adds the run records of the clean run at commit ``ac78b46``. It is not
-released: the top keeps one item open that the sign-off command cannot judge
-for this floorplan, so ``make signoff SIGNOFF_FLAGS=--release`` cannot pass
-at the top. The release run at the candidate commit ``44eb10c`` confirms it
-(below).
+layout adds, balances the top's partition clock branches and closes every
+level to the router's estimate of coupling. The RTL is still the one frozen
+at commit ``49fc688``. Its candidate is the commit that adds the run records
+of the clean run at commit ``dabae9d``. It is not released: the top keeps
+one item open that the sign-off command cannot judge for this floorplan, so
+``make signoff SIGNOFF_FLAGS=--release`` cannot pass at the top.
+A release run at the candidate commit follows the clean run.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Clean run, commit ac78b46
+     - Clean run, commit dabae9d
    * - ``cqd_lane``
      - SIGNOFF PASS, 28 checks passed
    * - ``cqd_bank``
      - SIGNOFF PASS, 28 checks passed
    * - ``cqd_top``
-     - SIGNOFF FAIL, 27 checks passed: ``electrical`` open on the tool row,
-       and ``mutants`` failed when the synthesis tool inside the sign-off
-       command crashed reading the RTL; the group passed when run
-       again alone on the same clone
+     - SIGNOFF OPEN, 28 checks passed: ``electrical`` open on the tool
+       row alone
    * - own checks
      - scan shift, reset unknowns, flat timing with skew per copy, physical
        targets with the ratio, IR share, facing ports and clock transitions
        all pass
 
 The clean run was one ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--record``
-from a fresh clone with an empty ``build/``, which ended after 3,341 s with
-exit 2, from the top's verdict (run record Partition clock branches). The
-clean run before it, at commit ``7e89a70``, built the same partitions and
-gave the outline's before-and-after figures (run record Outline without
-port-buffer rows); it failed flat timing on ``clk`` skew across ``u_lane3``
-(34.3 ps against 30 ps), which commit ``ac78b46`` fixed.
-
-The release run was ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
-commit ``44eb10c`` on the clean run's build. It rebuilt nothing but the
-hand-off's listings, since no input of synthesis or layout had changed, ran
-every check again against the release bars and ended after 3,666 s with exit
-2::
-
-    cqd_lane: SIGNOFF PASS cqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    cqd_bank: SIGNOFF PASS cqd_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    cqd_top: SIGNOFF FAIL cqd_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
-    FAIL  electrical   18 of 19 items passed, 27 s
-            fail port_buffers: 1339 ports meet logic with no buffer or pad between: cpl0_data[0], ...
-    PASS  mutants      2 of 2 items passed, 1221 s
-
-The lane and the bank partition meet the release bars, with their ``record``
-checks comparing every figure with ``runs/signoff.csv``. At the top every
-check passes but ``electrical``, whose port-buffer item the release bars do
-not let stand open, and the mutant draw that had crashed in the clean run
-passed. All seven own checks passed again.
+from a fresh clone with an empty ``build/``, which ended after 4,387 s
+with exit 0 (run record Coupling). The clean runs before it, at commits
+``7e89a70`` and ``ac78b46``, built the layouts without the coupling estimate
+(run records Outline without port-buffer rows and Partition clock branches);
+the one at ``dbd8f09`` built these partitions and a top whose tree kept one
+idle leaf buffer, which commit ``1308d1b`` removes.
 
 What changed:
 
@@ -66,16 +45,22 @@ What changed:
   The lanes and the bank partition stand at the die edge, the block pins
   that lead into a partition face its pin with no top buffer, and the
   channels between lanes are 6.48 um with no rows.
-* Placed cells fell from 189,290 to 178,402 over the block, the top's
-  from 14,822 to 7,856, with 1,819 spare cells added.
-* Spare cells: 272 in the lane, 544 in the bank and 80 in the top, with a
+* Every layout stage times and repairs with the router's estimate of
+  coupling. With it the partitions met setup and hold but for three bank
+  endpoints 9.8 ps short of setup, where the layouts before the change read
+  up to 151 ps short of setup and 58 ps of hold. The cost is hold buffers:
+  the lane's rose from 1,654 to 5,742 and the bank's from 3,087 to 16,161.
+* Placed cells rose from 189,290 in release 1.0 to 214,923 over the block
+  (178,402 before the coupling estimate), the top's fell from 14,822 to
+  8,552, with 1,836 spare cells added.
+* Spare cells: 272 in the lane, 560 in the bank and 80 in the top, with a
   tie cell for each group of 16, listed in the hand-off's
   ``spare_cells.csv``.
 * Clock-path transitions are limited to 80 ps in every mode, and the worst
-  pin reads 64.0 ps (a bank SRAM clock buffer) at the slow corner.
+  pin reads 64.8 ps (a lane SRAM clock buffer) at the slow corner.
 * The top's partition clock branches may take a repeater, the top's own
   registers are clocked one stage below the nets they tap, and the flat
-  ``clk`` skew at every partition copy lies within 11.8 ps (bound 30 ps).
+  ``clk`` skew at every partition copy lies within 20.6 ps (bound 30 ps).
 * The top's supply mesh has a ring in the die margin, which joins the straps
   over the bank partition.
 
@@ -93,23 +78,26 @@ Open items of release 1.1:
        see their port buffers; ``make check-facing-ports`` shows each pin
        reaching one port buffer alone (fault of the tool, pending; tried
        again with signoff 1.6d on 2026-12-26, unchanged)
-   * - Mutant draw of the top in the clean run
-     - the RTL read crashed (segmentation fault)
+   * - Mutant draw of the top
+     - the RTL read crashed (segmentation fault) in the clean run at
+       ``ac78b46``
      - the synthesis tool that the sign-off command runs stopped with a
        segmentation fault; the group passed when run again alone on the
-       same clone (a fault of the installed tool, seen once)
+       same clone, and in the clean runs at ``dbd8f09`` and ``dabae9d``
+       (a fault of the installed tool, seen once)
    * - Coupling
-     - not analysed
-     - the top's router no longer buffers against it, and sign-off has no
-       check of it
+     - the router's estimate reads the bank 9.8 ps short of setup on three
+       endpoints (TNS -26 ps); the bound in the open timer meets both checks
+     - sign-off has no check of it, the layouts close to the router's
+       estimate, and no glitch analysis runs
    * - Constant ring write address bits
      - 16 tie nets of 110 to 170 um through the die margin
      - the top has no rows east of the bank partition (review row F4)
 
 The open items of release 1.0 below stand too, apart from the clock slew
-check, which now runs, the placed cells and input-queue hold buffers, which
-are smaller, and the clock branch estimate, which the branches no longer
-rest on.
+check, which now runs, and the clock branch estimate, which the branches no
+longer rest on. The placed cells are more than in release 1.0 (214,923
+against 189,290), now that the layout pays hold buffers for coupling.
 
 Release 1.0
 -----------

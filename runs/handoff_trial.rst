@@ -255,3 +255,27 @@ hold at ``rr_in_data``, +10.5 ps at the fast corner, where it read +5.1 ps at
 ``cpl3_data`` before the change: the lanes' registers now stand a little
 ahead of the top's instead of behind them. The partitions' figures are
 unchanged, as their layouts are.
+
+With the coupling estimate in the layout
+----------------------------------------
+
+The clean run at commit ``dabae9d`` (run record Coupling) wrote the
+hand-off again, and ``tests/handoff/run_trial.sh`` ran on it from a bare
+folder in 3 minutes 55 seconds::
+
+    supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
+    chip floorplan: die 520.0 by 400.0 um, block at (80.028, 70.2), 53 ports
+    top cell cqd_top: 317.088 by 228.960 um from (0.000, 0.000), abstract 317.088 by 228.960 um
+    pins: 1689 in the abstract with 1769 rectangles, 0 without a pin shape, 0 without a label
+    gds check: PASS
+    func   fast       47     274.6 rw3_ready          23.1 rr_in_data        278.6 rw3_ready          15.7 rr_in_data     +190.5 rst_n            +12.0 rr_out_addr
+    func   slow       47      90.2 rw3_ready          65.9 rr_in_data        101.3 rw3_ready          48.4 rr_in_data     +315.0 rst_n            +22.4 rw3_ready
+    cqd_bank_func_fast: 40 ports, worst setup 211.6 ps (rw_ready), worst hold 31.0 ps (rec_entry)
+    cqd_lane_func_fast: 38 ports, worst setup 129.3 ps (alloc_enq_bank), worst hold 30.9 ps (scan_out)
+    port timing: no negative slack
+
+The block's worst setup at its pins is now 90.2 ps at the slow corner
+(``rw3_ready``, 134.7 ps before), and its thinnest hold +15.7 ps in the
+netlist at ``rr_in_data``. The partitions' worst hold against their budgets
+rose from about 7.5 ps to 31 ps. We take it that the hold repair with
+coupling delayed those inputs further, and did not trace it.

@@ -337,3 +337,89 @@ figures with it.
      - 0
      - 0 (sign-off)
      - 990
+   * - `Coupling <coupling.rst>`_
+     - 49fc688
+     - ``cqd_lane``
+     - GDS, trial with the router's coupling estimate in its mode for
+       routed wires; the estimate's slack
+     - +25.0
+     - 0
+     - +6.2
+     - 0
+     - not run
+     - 4,748
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS, trial with the coupling estimate at the top alone, on the
+       partitions of ac78b46; the estimate's slack; not kept
+     - +120.9
+     - 0
+     - +8.1
+     - 0
+     - not run
+     - 1,169
+   * - 
+     - 49fc688
+     - ``cqd_lane``
+     - GDS; SIGNOFF PASS from a fresh clone, commit dbd8f09 (every level
+       with the coupling estimate)
+     - +80.4 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,550
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS; SIGNOFF PASS, commit dbd8f09
+     - +36.5 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 11,956
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (port buffers, tool row), commit dbd8f09; one
+       idle leaf buffer in the tree
+     - +98.9 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,157
+   * - 
+     - 49fc688
+     - ``cqd_lane``
+     - GDS; SIGNOFF PASS from a fresh clone, commit dabae9d (layout as at
+       dbd8f09)
+     - +80.4 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,550
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS; SIGNOFF PASS, commit dabae9d (layout as at dbd8f09)
+     - +36.5 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 11,956
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (port buffers, tool row), commit dabae9d; flat
+       ``clk`` skew within 20.6 ps
+     - +100.9 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,153
