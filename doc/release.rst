@@ -11,8 +11,8 @@ level to the router's estimate of coupling. The RTL is still the one frozen
 at commit ``49fc688``. Its candidate is the commit that adds the run records
 of the clean run at commit ``dabae9d``. It is not released: the top keeps
 one item open that the sign-off command cannot judge for this floorplan, so
-``make signoff SIGNOFF_FLAGS=--release`` cannot pass at the top.
-A release run at the candidate commit follows the clean run.
+``make signoff SIGNOFF_FLAGS=--release`` cannot pass at the top. The release
+run at the candidate commit ``6a66efb`` confirms it (below).
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +38,24 @@ with exit 0 (run record Coupling). The clean runs before it, at commits
 (run records Outline without port-buffer rows and Partition clock branches);
 the one at ``dbd8f09`` built these partitions and a top whose tree kept one
 idle leaf buffer, which commit ``1308d1b`` removes.
+
+The release run was ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
+commit ``6a66efb`` on the clean run's build. It rebuilt nothing but the
+hand-off's listings, ran every check again against the release bars, with
+the own check scripts as changed after the clean run, and ended after
+3,853 s with exit 2::
+
+    cqd_lane: SIGNOFF PASS cqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    cqd_bank: SIGNOFF PASS cqd_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    cqd_top: SIGNOFF FAIL cqd_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  electrical   18 of 19 items passed, 29 s
+            fail port_buffers: 1339 ports meet logic with no buffer or pad between: cpl0_data[0], ...
+    PASS  mutants      2 of 2 items passed, 1268 s
+
+The lane and the bank partition meet the release bars, with their ``record``
+checks comparing every figure with ``runs/signoff.csv``. At the top every
+check passes but ``electrical``, whose port-buffer item the release bars do
+not let stand open. All seven own checks passed again.
 
 What changed:
 

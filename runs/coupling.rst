@@ -276,6 +276,20 @@ The routed top of the clean run at ``dabae9d``.
 
 The routed bank partition of the same run, at 63.4% utilization.
 
+Release run
+-----------
+
+``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at the candidate commit
+``6a66efb``, on the clean run's build, rebuilt nothing but the hand-off's
+listings and ended after 3,853 s with exit 2: ``cqd_lane`` and ``cqd_bank``
+SIGNOFF PASS with 29 checks each, ``cqd_top`` SIGNOFF FAIL with 29 checks
+passed and ``electrical`` failed on the port-buffer item alone, which the
+release bars do not let stand open. The top's mutant draw passed (1,268 s),
+and all seven own checks passed, with their scripts as changed after the
+clean run (commit ``33f541d``). The port-buffer item, tried again alone
+with signoff 1.6d on the layouts of ``ac78b46`` before this work, failed on
+the same 1,339 ports, as it did in both runs here.
+
 Not done or not checked
 -----------------------
 
