@@ -144,7 +144,7 @@ report_clock_skew -hold -digits 1
 # each of their pins. Hold keeps a little margin over 0 for the routed
 # wires and for the flat timing of the top.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+repair_hold 8
 detailed_placement
 check_placement
 

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 6
+repair_hold 6
 
 # Cells that were added or moved have their nets' wires taken off.
 set touched {}
@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and so have the nets that a delay cell left behind a port buffer.
+lappend touched {*}$rewired_nets
 set touched [lsort -unique $touched]
 puts "hold buffers: [expr {[llength [$block getInsts]] - [dict size $before]}], nets routed again: [llength $touched]"
 # Only the new buffers may move: every other cell keeps its wires.

@@ -22,7 +22,7 @@ report_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 4
+repair_hold 4
 
 # A hold buffer can end up driving a whole SRAM mask bus, so slew and load
 # are repaired once more behind it.

@@ -81,6 +81,98 @@ proc read_mode_constraints {} {
   }
 }
 
+# Hold repair
+# A level may let hold repair use the kit's delay cells (hold_delay_cells,
+# set in the level's file). They stay barred from every other repair. The
+# port buffers are kept from that repair: resized to a delay cell, a port
+# buffer drives its net with a third of a BUFx2's strength. Delay cells
+# that the repair puts between an input port and its buffer are moved
+# behind the buffer, so that the buffer stays the first cell behind the
+# pin, where the top's facing ports are checked to reach it alone. Kept
+# from the repair instead, the ports' nets made the lane take a quarter
+# more hold cells.
+proc port_buffers {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        lappend buffers [$inst getName]
+      }
+    }
+  }
+  return [get_cells [lsort -unique $buffers]]
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    return [lindex $loads 0]
+  }
+  return NULL
+}
+
+# Nets whose pins changed here, for a stage that routes them again
+set rewired_nets {}
+proc port_buffers_first {} {
+  set moved 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port_net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set chain {}
+    set load [single_load $port_net]
+    while {$load ne "NULL" && [regexp {^hold[0-9]+$} [[$load getInst] getName]]} {
+      lappend chain [$load getInst]
+      set load [single_load [[[$load getInst] findITerm Y] getNet]]
+    }
+    if {[llength $chain] == 0 || $load eq "NULL" || ![regexp {^input[0-9]+$} [[$load getInst] getName]]} {
+      continue
+    }
+    set buffer [$load getInst]
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set between [[$last findITerm Y] getNet]
+    set behind [[$buffer findITerm Y] getNet]
+    [$first findITerm A] disconnect
+    [$buffer findITerm A] disconnect
+    [$last findITerm Y] disconnect
+    [$buffer findITerm Y] disconnect
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $between
+    [$first findITerm A] connect $between
+    [$last findITerm Y] connect $behind
+    lappend ::rewired_nets $port_net $between $behind
+    incr moved [llength $chain]
+  }
+  puts "delay cells moved behind a port buffer: $moved"
+}
+
+proc repair_hold {margin} {
+  if {![info exists ::hold_delay_cells]} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  set kept [port_buffers]
+  unset_dont_use $delay_cells
+  set_dont_touch $kept
+  repair_timing -hold -hold_margin $margin
+  unset_dont_touch $kept
+  set_dont_use $delay_cells
+  port_buffers_first
+}
+
 # The layout frees the static test pins from the mode's case analysis, so
 # that function and memory test are repaired together and scan_en gets a
 # buffer tree. Their own paths are cut for setup, as they never switch in
