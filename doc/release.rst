@@ -6,19 +6,21 @@ Release 1.1
 
 Release 1.1 takes the port-buffer rows out of the die, adds spare cells at
 every level, limits clock transitions, explains and cuts the cells that the
-layout adds, balances the top's partition clock branches and closes every
-level to the router's estimate of coupling. The RTL is still the one frozen
-at commit ``49fc688``. Its candidate is the commit that adds the run records
-of the clean run at commit ``dabae9d``. It is not released: the top keeps
-one item open that the sign-off command cannot judge for this floorplan, so
-``make signoff SIGNOFF_FLAGS=--release`` cannot pass at the top. The release
-run at the candidate commit ``6a66efb`` confirms it (below).
+layout adds, balances the top's partition clock branches, closes every
+level to the router's estimate of coupling and repairs the lane's hold with
+the kit's delay cells. The RTL is still the one frozen at commit
+``49fc688``. Its candidate is the commit that adds the run records of the
+clean run at commit ``5ceb8f6``. It is not released: the top keeps one item
+open that the sign-off command cannot judge for this floorplan, so ``make
+signoff SIGNOFF_FLAGS=--release`` cannot pass at the top. The release runs
+at the earlier candidate commits ``6a66efb`` and (below) at this one
+confirm it.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Clean run, commit dabae9d
+     - Clean run, commit 5ceb8f6
    * - ``cqd_lane``
      - SIGNOFF PASS, 28 checks passed
    * - ``cqd_bank``
@@ -32,18 +34,20 @@ run at the candidate commit ``6a66efb`` confirms it (below).
        all pass
 
 The clean run was one ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--record``
-from a fresh clone with an empty ``build/``, which ended after 4,387 s
-with exit 0 (run record Coupling). The clean runs before it, at commits
-``7e89a70`` and ``ac78b46``, built the layouts without the coupling estimate
-(run records Outline without port-buffer rows and Partition clock branches);
-the one at ``dbd8f09`` built these partitions and a top whose tree kept one
-idle leaf buffer, which commit ``1308d1b`` removes.
+from a fresh clone with an empty ``build/``, which ended after 4,607 s
+with exit 0 (run record Delay cells for hold). The clean runs before it, at
+commits ``7e89a70`` and ``ac78b46``, built the layouts without the coupling
+estimate (run records Outline without port-buffer rows and Partition clock
+branches); the one at ``dbd8f09`` built the bank partition of today and a
+top whose tree kept one idle leaf buffer, which commit ``1308d1b`` removes;
+the one at ``dabae9d`` (run record Coupling) built the lanes with plain hold
+buffers.
 
-The release run was ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
-commit ``6a66efb`` on the clean run's build. It rebuilt nothing but the
-hand-off's listings, ran every check again against the release bars, with
-the own check scripts as changed after the clean run, and ended after
-3,853 s with exit 2::
+The release run at this candidate is recorded in the commit that follows
+it. The one before, ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
+the earlier candidate ``6a66efb`` on the build of the clean run at
+``dabae9d``, rebuilt nothing but the hand-off's listings, ran every check
+again against the release bars and ended after 3,853 s with exit 2::
 
     cqd_lane: SIGNOFF PASS cqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     cqd_bank: SIGNOFF PASS cqd_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -68,17 +72,22 @@ What changed:
   endpoints 9.8 ps short of setup, where the layouts before the change read
   up to 151 ps short of setup and 58 ps of hold. The cost is hold buffers:
   the lane's rose from 1,654 to 5,742 and the bank's from 3,087 to 16,161.
-* Placed cells rose from 189,290 in release 1.0 to 214,923 over the block
-  (178,402 before the coupling estimate), the top's fell from 14,822 to
-  8,552, with 1,836 spare cells added.
+* The lane's hold repair uses the kit's delay cells HB1xp67 to HB4xp67,
+  with its port buffers kept as buffers and first behind their pins: the
+  lane's hold cells fell from 5,742 to 4,464.
+* Placed cells rose from 189,290 in release 1.0 to 209,179 over the block
+  (178,402 before the coupling estimate, 214,923 with plain hold buffers in
+  the lanes), the top's fell from 14,822 to 8,832, with 1,836 spare cells
+  added. Power is 231.0 mW against 230.5 mW in release 1.0.
 * Spare cells: 272 in the lane, 560 in the bank and 80 in the top, with a
   tie cell for each group of 16, listed in the hand-off's
   ``spare_cells.csv``.
 * Clock-path transitions are limited to 80 ps in every mode, and the worst
-  pin reads 64.8 ps (a lane SRAM clock buffer) at the slow corner.
+  pin reads 68.1 ps (the top's branch buffer of ``u_lane3``) at the slow
+  corner.
 * The top's partition clock branches may take a repeater, the top's own
   registers are clocked one stage below the nets they tap, and the flat
-  ``clk`` skew at every partition copy lies within 20.6 ps (bound 30 ps).
+  ``clk`` skew at every partition copy lies within 16.3 ps (bound 30 ps).
 * The top's supply mesh has a ring in the die margin, which joins the straps
   over the bank partition.
 
@@ -101,8 +110,8 @@ Open items of release 1.1:
        ``ac78b46``
      - the synthesis tool that the sign-off command runs stopped with a
        segmentation fault; the group passed when run again alone on the
-       same clone, and in the clean runs at ``dbd8f09`` and ``dabae9d``
-       (a fault of the installed tool, seen once)
+       same clone, and in the clean runs at ``dbd8f09``, ``dabae9d`` and
+       ``5ceb8f6`` (a fault of the installed tool, seen once)
    * - Coupling
      - the router's estimate reads the bank 9.8 ps short of setup on three
        endpoints (TNS -26 ps); the bound in the open timer meets both checks
@@ -114,8 +123,11 @@ Open items of release 1.1:
 
 The open items of release 1.0 below stand too, apart from the clock slew
 check, which now runs, and the clock branch estimate, which the branches no
-longer rest on. The placed cells are more than in release 1.0 (214,923
-against 189,290), now that the layout pays hold buffers for coupling.
+longer rest on. The placed cells are more than in release 1.0 (209,179
+against 189,290), now that the layout pays hold cells for coupling; the
+bank partition still repairs hold with plain buffers (16,161 of the
+block's 34,877 hold cells), since its one trial with delay cells left hold
+22 ps short.
 
 Release 1.0
 -----------

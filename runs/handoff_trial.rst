@@ -279,3 +279,26 @@ The block's worst setup at its pins is now 90.2 ps at the slow corner
 netlist at ``rr_in_data``. The partitions' worst hold against their budgets
 rose from about 7.5 ps to 31 ps. We take it that the hold repair with
 coupling delayed those inputs further, and did not trace it.
+
+With delay cells in the lane's hold repair
+------------------------------------------
+
+The clean run at commit ``5ceb8f6`` (run record Delay cells for hold) wrote
+the hand-off again, and ``tests/handoff/run_trial.sh`` ran on it from a bare
+folder in 3 minutes 42 seconds::
+
+    supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
+    chip floorplan: die 520.0 by 400.0 um, block at (80.028, 70.2), 53 ports
+    top cell cqd_top: 317.088 by 228.960 um from (0.000, 0.000), abstract 317.088 by 228.960 um
+    pins: 1689 in the abstract with 1769 rectangles, 0 without a pin shape, 0 without a label
+    gds check: PASS
+    func   fast       47     267.6 rw3_ready          27.4 rr_in_data        272.9 rw3_ready          18.0 rr_in_data     +182.9 rst_n            +11.6 rr_out_write
+    func   slow       47      78.3 rw3_ready          70.5 rr_in_data         92.9 rw3_ready          53.8 rr_in_data     +305.3 rst_n            +22.7 rw2_ready
+    cqd_bank_func_fast: 40 ports, worst setup 211.6 ps (rw_ready), worst hold 31.0 ps (rec_entry)
+    cqd_lane_func_fast: 38 ports, worst setup 128.3 ps (alloc_enq_bank), worst hold 30.4 ps (scan_out)
+    port timing: no negative slack
+
+The block's worst setup at its pins is 78.3 ps at the slow corner
+(``rw3_ready``, 90.2 ps before) and its thinnest hold +18.0 ps in the
+netlist at ``rr_in_data`` (15.7 ps before). The lane's worst hold against
+its budgets is 30.4 ps (30.9 ps before).

@@ -423,3 +423,56 @@ figures with it.
      - 0
      - 0 (sign-off)
      - 1,153
+   * - `Delay cells for hold <delay_cells.rst>`_
+     - 49fc688
+     - ``cqd_lane``
+     - GDS, trial A (delay cells at every level, ports not kept); the
+       flow's report with coupling; not kept
+     - +15.0
+     - 0
+     - +7.5
+     - 0
+     - not run
+     - not read
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS, trial A; the flow's report with coupling; hold short; not kept
+     - -5.6
+     - -15.9
+     - -22.4
+     - 0
+     - not run
+     - not read
+   * - 
+     - 49fc688
+     - ``cqd_lane``
+     - GDS; SIGNOFF PASS from a fresh clone, commit 5ceb8f6 (delay cells
+       for the lane's hold repair)
+     - +83.0 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,367
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS; SIGNOFF PASS, commit 5ceb8f6 (layout as at dbd8f09)
+     - +36.5 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 11,956
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (port buffers, tool row), commit 5ceb8f6; flat
+       ``clk`` skew within 16.3 ps
+     - +93.5 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,148

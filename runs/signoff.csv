@@ -20,34 +20,34 @@ cqd_lane,bench_completions_per_cycle,3.658
 cqd_lane,bench_idle_latency_cycles,13
 cqd_lane,bench_mbist_cycles,2565
 cqd_lane,bench_storm_completions_per_cycle,3.61
-cqd_lane,cell_area_um2,4550.36
+cqd_lane,cell_area_um2,4366.62
 cqd_lane,core_area_um2,7492.84
 cqd_lane,die_area_um2,7492.84
 cqd_lane,excepted_endpoints,510
 cqd_lane,exceptions,5
-cqd_lane,hold_slack_ns,0.012152
+cqd_lane,hold_slack_ns,0.012329
 cqd_lane,max_delays_ns,11
 cqd_lane,period_ns,1
-cqd_lane,power_mw,33.9945
-cqd_lane,setup_slack_ns,0.080434
+cqd_lane,power_mw,33.706
+cqd_lane,setup_slack_ns,0.082968
 cqd_lane,synth_cells,24346
 cqd_lane,timed_endpoints,35092
-cqd_lane,wire_length_um,179096
+cqd_lane,wire_length_um,176617
 cqd_top,bench_completions_per_cycle,3.658
 cqd_top,bench_idle_latency_cycles,13
 cqd_top,bench_mbist_cycles,2565
 cqd_top,bench_storm_completions_per_cycle,3.61
-cqd_top,cell_area_um2,1152.86
+cqd_top,cell_area_um2,1148.29
 cqd_top,core_area_um2,11948.6
 cqd_top,die_area_um2,72600.5
 cqd_top,excepted_endpoints,1080
 cqd_top,exceptions,12
-cqd_top,hold_slack_ns,0.012699
+cqd_top,hold_slack_ns,0.012677
 cqd_top,max_delays_ns,11
 cqd_top,multicycles,3
 cqd_top,period_ns,1
-cqd_top,power_mw,232.167
-cqd_top,setup_slack_ns,0.100868
+cqd_top,power_mw,230.998
+cqd_top,setup_slack_ns,0.093536
 cqd_top,synth_cells,5225
 cqd_top,timed_endpoints,15682
-cqd_top,wire_length_um,193470
+cqd_top,wire_length_um,192217
