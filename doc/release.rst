@@ -43,18 +43,20 @@ top whose tree kept one idle leaf buffer, which commit ``1308d1b`` removes;
 the one at ``dabae9d`` (run record Coupling) built the lanes with plain hold
 buffers.
 
-The release run at this candidate is recorded in the commit that follows
-it. The one before, ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
-the earlier candidate ``6a66efb`` on the build of the clean run at
-``dabae9d``, rebuilt nothing but the hand-off's listings, ran every check
-again against the release bars and ended after 3,853 s with exit 2::
+The release run was ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
+the candidate commit ``6026542`` on the clean run's build. It rebuilt
+nothing but the hand-off's listings, ran every check again against the
+release bars and ended after 3,884 s with exit 2::
 
     cqd_lane: SIGNOFF PASS cqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     cqd_bank: SIGNOFF PASS cqd_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     cqd_top: SIGNOFF FAIL cqd_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
-    FAIL  electrical   18 of 19 items passed, 29 s
+    FAIL  electrical   18 of 19 items passed, 34 s
             fail port_buffers: 1339 ports meet logic with no buffer or pad between: cpl0_data[0], ...
-    PASS  mutants      2 of 2 items passed, 1268 s
+    PASS  mutants      2 of 2 items passed, 1277 s
+
+The release run at the earlier candidate ``6a66efb``, on the build of the
+clean run at ``dabae9d``, ended the same way after 3,853 s.
 
 The lane and the bank partition meet the release bars, with their ``record``
 checks comparing every figure with ``runs/signoff.csv``. At the top every

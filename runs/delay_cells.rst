@@ -242,6 +242,16 @@ The routed lane of the clean run at ``5ceb8f6``.
 
 The routed top of the same run.
 
+Release run
+-----------
+
+``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at the candidate commit
+``6026542``, on the clean run's build, ended after 3,884 s with exit 2: the
+lane and the bank partition SIGNOFF PASS (29 checks each), the top SIGNOFF
+FAIL on ``electrical`` alone (the port-buffer item, 1,339 ports, which the
+release bars do not let stand open as a tool row), its mutant draw passed,
+and all seven own checks passed.
+
 Not done or not checked
 -----------------------
 
