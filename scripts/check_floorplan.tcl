@@ -1,53 +1,29 @@
 # Floorplan and scan targets of one placed level (LEVEL=cqd_lane, cqd_bank or cqd_top)
 
-set level $::env(LEVEL)
-set build build
-if {[info exists ::env(BUILD_DIR)]} {
-  set build $::env(BUILD_DIR)
-}
-set settings_file flow/$level.tcl
-if {[info exists ::env(SETTINGS)]} {
-  set settings_file $::env(SETTINGS)
-}
-set chains_file $build/$level/scan_chains.txt
-if {[info exists ::env(SCAN_CHAINS)]} {
-  set chains_file $::env(SCAN_CHAINS)
-}
-set def_file $build/$level/place.def
-if {[info exists ::env(DEF)]} {
-  set def_file $::env(DEF)
-}
+source scripts/level_targets.tcl
+set settings_file [env_or SETTINGS flow/$level.tcl]
+set chains_file [env_or SCAN_CHAINS $build/$level/scan_chains.txt]
+set def_file [env_or DEF $build/$level/place.def]
 
 # Targets of the specification
 # Repair and timing-driven placement buffer and upsize after the floorplan
 # has sized the core at the starting utilization. We let them add a tenth
 # to the cell area. Past that the partition should be made wider, not
 # fuller, because the router needs the room.
-set partition [expr {$level ne "cqd_top"}]
-set start_utilization [dict get {cqd_lane 0.54 cqd_bank 0.52 cqd_top 0} $level]
 set repair_share 0.10
 set halo_minimum 2.0
 set layer_limit [dict get {cqd_lane M6 cqd_bank M6 cqd_top M7} $level]
 set supply_layer_limit [dict get {cqd_lane M6 cqd_bank M6 cqd_top M9} $level]
 set chain_limit 500
-set channel_limit 12.0
 
 # Results
 source scripts/check_verdicts.tcl
-
-proc microns {value} {
-  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
 
 proc layer_number {name} {
   if {![regexp {^M(\d+)$} $name -> number]} {
     error "unknown layer $name"
   }
   return $number
-}
-
-proc box_um {box} {
-  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
 
 # Flow settings
@@ -112,26 +88,11 @@ if {!$partition} {
 }
 
 # Placed design
-set platform $::env(FLOW_HOME)/platforms/asap7
-if {[catch {
-  if {![file readable $def_file]} {
-    error "$def_file is missing"
-  }
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64} {
-    read_lef $platform/lef/$macro.lef
-  }
-  foreach block [setting blocks] {
-    read_lef $build/$block/$block.lef
-  }
-  read_def $def_file
-} message]} {
-  verdict "placed design" 0 "cannot read: $message"
-  finish
+# Without settings (a failed check above) no block abstract is read.
+if {[catch {setting blocks} blocks]} {
+  set blocks {}
 }
+read_level $def_file $blocks "placed design"
 
 set block [ord::get_db_block]
 set die [box_um [$block getDieArea]]

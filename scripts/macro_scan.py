@@ -162,8 +162,10 @@ class Graph:
                 found += self.chain_loads(self.outputs(name)[0], seen)
         return found
 
-    # Registers whose output reaches the pins through logic alone
-    def fanin_registers(self, nets):
+    # Registers that the nets reach through logic alone: step gives the
+    # (instance, pin) ends met from a net, and onward the nets that lead on
+    # from a logic cell
+    def registers_through_logic(self, nets, step, onward):
         registers = set()
         seen = set()
         stack = list(nets)
@@ -172,34 +174,23 @@ class Graph:
             if net in seen:
                 continue
             seen.add(net)
-            driver = self.drivers.get(net)
-            if driver is None:
-                continue
-            name, _ = driver
-            kind = self.kind(name)
-            if kind == "flop":
-                registers.add(name)
-            elif kind == "logic":
-                stack += [net for pin, net in self.inputs(name)]
-        return registers
-
-    # Registers whose data input the pins reach through logic alone
-    def fanout_registers(self, nets):
-        registers = set()
-        seen = set()
-        stack = list(nets)
-        while stack:
-            net = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            for name, pin in self.loads.get(net, []):
+            for name, pin in step(net):
                 kind = self.kind(name)
                 if kind == "flop" and pin not in CLOCK_PINS:
                     registers.add(name)
                 elif kind == "logic":
-                    stack += self.outputs(name)
+                    stack += onward(name)
         return registers
+
+    # Registers whose output reaches the pins through logic alone
+    def fanin_registers(self, nets):
+        return self.registers_through_logic(
+            nets, lambda net: [self.drivers[net]] if net in self.drivers else [],
+            lambda name: [net for pin, net in self.inputs(name)])
+
+    # Registers whose data input the pins reach through logic alone
+    def fanout_registers(self, nets):
+        return self.registers_through_logic(nets, lambda net: self.loads.get(net, []), self.outputs)
 
 
 def read_description(path):

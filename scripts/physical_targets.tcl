@@ -1,20 +1,10 @@
 # Utilization, threshold voltage and channel targets of one routed level (LEVEL=cqd_lane, cqd_bank or cqd_top)
 
-set level $::env(LEVEL)
-set build build
-if {[info exists ::env(BUILD_DIR)]} {
-  set build $::env(BUILD_DIR)
-}
-set def_file $build/$level/final.def
-if {[info exists ::env(DEF)]} {
-  set def_file $::env(DEF)
-}
+source scripts/level_targets.tcl
+set def_file [env_or DEF $build/$level/final.def]
 
 # Targets of the specification
-set partition [expr {$level ne "cqd_top"}]
-set start_utilization [dict get {cqd_lane 0.54 cqd_bank 0.52 cqd_top 0} $level]
 set slvt_limit 0.35
-set channel_limit 12.0
 # About 1.4:1, wider east-west
 set ratio_limits {1.35 1.45}
 set lane_copies 4
@@ -22,14 +12,6 @@ set lane_copies 4
 # Results
 source scripts/check_verdicts.tcl
 set check_failure "cannot measure"
-
-proc microns {value} {
-  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-
-proc box_um {box} {
-  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
-}
 
 proc overlap {low1 high1 low2 high2} {
   expr {min($high1, $high2) - max($low1, $low2)}
@@ -94,27 +76,7 @@ proc left_out {tally} {
 }
 
 # Routed design
-set platform $::env(FLOW_HOME)/platforms/asap7
-set blocks [expr {$partition ? {} : {cqd_lane cqd_bank}}]
-if {[catch {
-  if {![file readable $def_file]} {
-    error "$def_file is missing"
-  }
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64} {
-    read_lef $platform/lef/$macro.lef
-  }
-  foreach block $blocks {
-    read_lef $build/$block/$block.lef
-  }
-  read_def $def_file
-} message]} {
-  verdict "routed design" 0 "cannot read: $message"
-  finish
-}
+read_level $def_file [expr {$partition ? {} : {cqd_lane cqd_bank}}] "routed design"
 
 set block [ord::get_db_block]
 set die [box_um [$block getDieArea]]
