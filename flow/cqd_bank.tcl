@@ -28,6 +28,14 @@ set place_density 0.68
 # keep their budget's hold alone (see read_constraints).
 set register_fed_inputs {rec_*}
 
+# Hold margin of the tree stage (ps)
+# With 8 ps, the stage's hold repair reached the repair's buffer limit
+# (12,184 buffers) with fast hold still 30 ps short, and the global route
+# stage's setup repair then missed by 22 ps where hold buffers took the
+# room. With 4 ps, the margin of the global route stage, the tree stage
+# meets hold within the limit. The routed stages keep theirs.
+set tree_hold_margin 4
+
 # clock tree
 # Slew that the tree is built to on every clock pin (ps), inside the
 # constraints' clock-path limit of 80 ps for what routing adds.

@@ -142,9 +142,10 @@ report_clock_skew -hold -digits 1
 # Setup and hold at both corners
 # The SRAM inputs need about 50 ps of hold, which takes a few buffers on
 # each of their pins. Hold keeps a little margin over 0 for the routed
-# wires and for the flat timing of the top.
+# wires and for the flat timing of the top (tree_hold_margin, 8 ps unless
+# the level's file sets it).
 repair_timing -setup -setup_margin 10
-repair_hold 8
+repair_hold $tree_hold_margin
 detailed_placement
 check_placement
 

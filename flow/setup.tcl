@@ -18,6 +18,7 @@ if {![info exists corners]} {
 }
 set register_fed_inputs {}
 set placement_repair 1
+set tree_hold_margin 8
 source flow/$level.tcl
 
 # Technology and cells
