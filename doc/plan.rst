@@ -232,43 +232,50 @@ Placed and routed
 The layout adds hold buffers, repair buffers on long wires and slow nets,
 port buffers, the clock tree, tie cells and spare cells. Timing repair also
 replaces a few synthesis cells. The counts below are those of the final DEFs
-of the clean sign-off run at commit ``5ceb8f6`` (run record Delay cells for
-hold), in which every layout stage times with coupling and the lane's hold
-repair uses the kit's delay cells, without filler, decap, tap cells and
-macros, which is how sign-off counts ``placed_cells``. The counts of the
-clean run at ``dabae9d``, with plain hold buffers, are in brackets; the
-bank partition's layout is the same in both.
+of the clean sign-off run at commit ``af7017a`` (run record Hold margin of
+the bank's tree stage), in which every layout stage times with coupling, the
+lane's hold repair uses the kit's delay cells and the bank's tree stage
+repairs hold to 4 ps, without filler, decap, tap cells and macros, which is
+how sign-off counts ``placed_cells``. The counts of the clean run at
+``5ceb8f6``, with 8 ps at the bank's tree stage, are in brackets; the lane's
+layout is the same in both.
 
 ==================================  ===============  ===============  ===============
 Cells                               ``cqd_lane``     ``cqd_bank``     ``cqd_top``
 ==================================  ===============  ===============  ===============
 synthesis                           24,346           49,633           5,225
-synthesis cells left after repair   23,922 (23,899)  49,013           5,203 (5,206)
-hold cells                          4,464 (5,742)    16,161           860 (837)
-timing and wire repair              2,126 (2,377)    5,246            2,262 (2,005)
-port buffers                        545 (545)        1,601            329 (329)
-clock tree                          194 (194)        1,019            77 (73)
-tie cells                           137 (137)        4                16 (17)
-spare cells with their ties         289 (289)        595              85 (85)
-placed and routed                   31,677 (33,183)  73,639           8,832 (8,552)
+synthesis cells left after repair   23,922           48,883 (49,013)  5,206 (5,203)
+hold cells                          4,464            15,211 (16,161)  1,105 (860)
+timing and wire repair              2,126            5,537 (5,246)    2,029 (2,262)
+port buffers                        545              1,599 (1,601)    329 (329)
+clock tree                          194              1,019 (1,019)    69 (77)
+tie cells                           137              4 (4)            13 (16)
+spare cells with their ties         289              595 (595)        85 (85)
+placed and routed                   31,677           72,848 (73,639)  8,836 (8,832)
 ==================================  ===============  ===============  ===============
 
-The block then holds 209,179 placed cells (four lanes, the bank and the top),
-against 214,923 with plain hold buffers, 178,402 before the layout timed
-with coupling and 189,290 in release 1.0, of which 1,836 are spares. The top
+The block then holds 208,392 placed cells (four lanes, the bank and the top),
+against 209,179 at ``5ceb8f6``, 214,923 with plain hold buffers in the lane,
+178,402 before the layout timed with coupling and 189,290 in release 1.0, of
+which 1,836 are spares. The top
 lost its port buffers in front of partition pins, and most of its repair
 buffers once placement stopped repairing on rough places and the router's
 buffering against coupling was turned off (run record Outline without
 port-buffer rows). Hold cells are the largest part of what the layout adds
 to the partitions, and timing with coupling more than tripled them: a
-neighbour that switches with a short path hastens it. About two fifths of
-the bank's lead only to scan inputs, where every chain shifts at once. The
+neighbour that switches with a short path hastens it. In the layouts of
+commit ``dbd8f09`` about two fifths of the bank's led only to scan inputs,
+where every chain shifts at once. The
 lane's hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which
 give up to two and a half times a BUFx2's delay; 4,176 of its 4,464 hold
-cells are delay cells. The bank's repair, tried with them, left hold 22 ps
-short, so it keeps plain buffers. The top's clock tree includes the ten
-buffers and three repeaters of the partition clock branches and the stage
-ahead of its own registers.
+cells are delay cells. The bank's repair, tried with them twice, left hold
+22 ps short and then setup 34 ps short in the router's estimate, so it keeps
+plain buffers. Its tree stage repairs hold to 4 ps over the uncertainty,
+not 8 ps: at 8 ps that repair reached its buffer limit with hold 30 ps
+short, and the setup repair on the global routes then lost to the hold
+buffers (run record Hold margin of the bank's tree stage). The top's clock
+tree includes the ten buffers and seven repeaters of the partition clock
+branches and the stage ahead of its own registers.
 
 Pipeline
 --------
@@ -592,13 +599,15 @@ and the stage that re-chose on them was dropped (run record Partition clock
 branches).
 
 The flat timing check prints the skew and the margin left for every copy at
-both corners. On the clean run at commit ``5ceb8f6`` (run record Delay
-cells for hold) the ``clk`` skew lies between -2.0 and +16.3 ps, a margin of
-13.7 ps or more.
+both corners. On the clean run at commit ``af7017a`` (run record Hold
+margin of the bank's tree stage) the ``clk`` skew lies between -1.2 and
++13.1 ps, a margin of 16.9 ps or more.
 The lanes' own trees grew later when the layout began to time with
 coupling (185 ps of latency at the slow corner, against 152 ps), and the
 branches make up for most of it. ``reg_clk`` is bounded by its 100 ps setup
-uncertainty and lies within 4.6 ps.
+uncertainty and lies within 30.5 ps (``u_lane3`` at the slow corner; 4.6 ps
+at ``5ceb8f6``, before the top's tree was built again on the bank's new
+views).
 
 ``reg_clk`` drives only the ring nodes, about 110 flops in
 each partition, and its tree is small.
@@ -687,9 +696,9 @@ and a partition clock branch of the top takes its source from a net that
 keeps the branch input within the tree's figure before it weighs the
 branch's arrival. The check on the final layouts is ``make check-clock-slew``,
 one of the own checks of ``make signoff``. In the clean run at commit
-``5ceb8f6`` the worst pins at the slow corner read 63.7 ps in the lane,
-64.2 ps in the bank and 68.1 ps in the top (a partition clock branch
-buffer).
+``af7017a`` the worst pins at the slow corner read 63.7 ps in the lane,
+64.3 ps in the bank and 60.9 ps in the top (a crossbar register's clock
+pin).
 
 Resets
 ------
@@ -1059,8 +1068,8 @@ For example, the lane's width is (3,729 / 0.54 + 587) / 49.68 = 150.81 um,
 which rounds up to 150.82 um at the 0.054 um site.
 
 Clock tree, hold repair and routing add cells, mostly hold buffers. In the
-clean run at commit ``5ceb8f6`` the routed lane holds 31,677 cells at 63.2%
-utilization and the routed bank partition 73,639 at 63.4%, against 24,346
+clean run at commit ``af7017a`` the routed lane holds 31,677 cells at 63.2%
+utilization and the routed bank partition 72,848 at 63.1%, against 24,346
 and 49,633 at synthesis.
 
 The top's own cells take about 740 um2 at synthesis, a tenth of the column.
@@ -1137,13 +1146,13 @@ Level         Cells before     Groups  Spare cells  Tie    Routed cells  Spares 
               the spares                            cells                routed cells
 ============  ===============  ======  ===========  =====  ============  =============
 ``cqd_lane``  26,510           17      272          17     31,677        0.86%
-``cqd_bank``  55,288           35      560          35     73,639        0.76%
-``cqd_top``   7,776            5       80           5      8,832         0.91%
+``cqd_bank``  55,288           35      560          35     72,848        0.77%
+``cqd_top``   7,776            5       80           5      8,836         0.91%
 ============  ===============  ======  ===========  =====  ============  =============
 
 For example, the lane has 26,510 cells when the spares go in, 1% of that is
 266 cells, and 266 / 16 rounds up to 17 groups. The figures are those of
-the clean sign-off run at commit ``5ceb8f6``.
+the clean sign-off run at commit ``af7017a``.
 
 Mix
 ~~~

@@ -7,20 +7,20 @@ Release 1.1
 Release 1.1 takes the port-buffer rows out of the die, adds spare cells at
 every level, limits clock transitions, explains and cuts the cells that the
 layout adds, balances the top's partition clock branches, closes every
-level to the router's estimate of coupling and repairs the lane's hold with
-the kit's delay cells. The RTL is still the one frozen at commit
+level to the router's estimate of coupling, repairs the lane's hold with
+the kit's delay cells and keeps the bank's tree stage within the hold
+repair's buffer limit. The RTL is still the one frozen at commit
 ``49fc688``. Its candidate is the commit that adds the run records of the
-clean run at commit ``5ceb8f6``. It is not released: the top keeps one item
+clean run at commit ``af7017a``. It is not released: the top keeps one item
 open that the sign-off command cannot judge for this floorplan, so ``make
 signoff SIGNOFF_FLAGS=--release`` cannot pass at the top. The release runs
-at the earlier candidate commits ``6a66efb`` and (below) at this one
-confirm it.
+at the earlier candidate commits ``6a66efb`` and ``6026542`` confirm it.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Clean run, commit 5ceb8f6
+     - Clean run, commit af7017a
    * - ``cqd_lane``
      - SIGNOFF PASS, 28 checks passed
    * - ``cqd_bank``
@@ -34,17 +34,20 @@ confirm it.
        all pass
 
 The clean run was one ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--record``
-from a fresh clone with an empty ``build/``, which ended after 4,607 s
-with exit 0 (run record Delay cells for hold). The clean runs before it, at
+from a fresh clone with an empty ``build/``, which ended after 4,153 s
+with exit 0 (run record Hold margin of the bank's tree stage). The clean
+runs before it, at
 commits ``7e89a70`` and ``ac78b46``, built the layouts without the coupling
 estimate (run records Outline without port-buffer rows and Partition clock
 branches); the one at ``dbd8f09`` built the bank partition of today and a
 top whose tree kept one idle leaf buffer, which commit ``1308d1b`` removes;
 the one at ``dabae9d`` (run record Coupling) built the lanes with plain hold
-buffers.
+buffers, and the one at ``5ceb8f6`` (run record Delay cells for hold) the
+bank partition with an 8 ps margin at its tree stage.
 
-The release run was ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
-the candidate commit ``6026542`` on the clean run's build. It rebuilt
+The release run at the earlier candidate, before the bank's change, was
+``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at commit ``6026542``
+on the build of the clean run at ``5ceb8f6``. It rebuilt
 nothing but the hand-off's listings, ran every check again against the
 release bars and ended after 3,884 s with exit 2::
 
@@ -70,26 +73,30 @@ What changed:
   that lead into a partition face its pin with no top buffer, and the
   channels between lanes are 6.48 um with no rows.
 * Every layout stage times and repairs with the router's estimate of
-  coupling. With it the partitions met setup and hold but for three bank
-  endpoints 9.8 ps short of setup, where the layouts before the change read
-  up to 151 ps short of setup and 58 ps of hold. The cost is hold buffers:
-  the lane's rose from 1,654 to 5,742 and the bank's from 3,087 to 16,161.
+  coupling, which reads every check clear at every level, where the
+  layouts before the change read up to 151 ps short of setup and 58 ps of
+  hold. The cost is hold buffers: the lane's rose from 1,654 to 5,742 and
+  the bank's from 3,087 to 16,161.
+* The bank's tree stage repairs hold to 4 ps instead of 8 ps, which keeps
+  it within the repair's buffer limit: the bank's sign-off setup slack rose
+  from +36.5 to +64.9 ps, its setup in the router's estimate with coupling
+  from -9.8 to +24.8 ps, and its hold cells fell to 15,211.
 * The lane's hold repair uses the kit's delay cells HB1xp67 to HB4xp67,
   with its port buffers kept as buffers and first behind their pins: the
   lane's hold cells fell from 5,742 to 4,464.
-* Placed cells rose from 189,290 in release 1.0 to 209,179 over the block
+* Placed cells rose from 189,290 in release 1.0 to 208,392 over the block
   (178,402 before the coupling estimate, 214,923 with plain hold buffers in
-  the lanes), the top's fell from 14,822 to 8,832, with 1,836 spare cells
-  added. Power is 231.0 mW against 230.5 mW in release 1.0.
+  the lanes, 209,179 with 8 ps at the bank's tree stage), the top's fell
+  from 14,822 to 8,836, with 1,836 spare cells added. Power is 231.1 mW
+  against 230.5 mW in release 1.0.
 * Spare cells: 272 in the lane, 560 in the bank and 80 in the top, with a
   tie cell for each group of 16, listed in the hand-off's
   ``spare_cells.csv``.
 * Clock-path transitions are limited to 80 ps in every mode, and the worst
-  pin reads 68.1 ps (the top's branch buffer of ``u_lane3``) at the slow
-  corner.
+  pin reads 64.3 ps (the clock buffer of a bank SRAM) at the slow corner.
 * The top's partition clock branches may take a repeater, the top's own
   registers are clocked one stage below the nets they tap, and the flat
-  ``clk`` skew at every partition copy lies within 16.3 ps (bound 30 ps).
+  ``clk`` skew at every partition copy lies within 13.1 ps (bound 30 ps).
 * The top's supply mesh has a ring in the die margin, which joins the straps
   over the bank partition.
 
@@ -112,11 +119,13 @@ Open items of release 1.1:
        ``ac78b46``
      - the synthesis tool that the sign-off command runs stopped with a
        segmentation fault; the group passed when run again alone on the
-       same clone, and in the clean runs at ``dbd8f09``, ``dabae9d`` and
-       ``5ceb8f6`` (a fault of the installed tool, seen once)
+       same clone, and in the clean runs at ``dbd8f09``, ``dabae9d``,
+       ``5ceb8f6`` and ``af7017a`` (a fault of the installed tool, seen
+       once)
    * - Coupling
-     - the router's estimate reads the bank 9.8 ps short of setup on three
-       endpoints (TNS -26 ps); the bound in the open timer meets both checks
+     - the router's estimate reads every check clear (worst +24.8 ps slow
+       setup and +6.2 ps fast hold, in the bank); the bound in the open
+       timer meets both checks
      - sign-off has no check of it, the layouts close to the router's
        estimate, and no glitch analysis runs
    * - Constant ring write address bits
@@ -125,11 +134,11 @@ Open items of release 1.1:
 
 The open items of release 1.0 below stand too, apart from the clock slew
 check, which now runs, and the clock branch estimate, which the branches no
-longer rest on. The placed cells are more than in release 1.0 (209,179
+longer rest on. The placed cells are more than in release 1.0 (208,392
 against 189,290), now that the layout pays hold cells for coupling; the
-bank partition still repairs hold with plain buffers (16,161 of the
-block's 34,877 hold cells), since its one trial with delay cells left hold
-22 ps short.
+bank partition still repairs hold with plain buffers (15,211 of the
+block's 34,172 hold cells), since its two trials with delay cells left hold
+22 ps short and setup 34 ps short in the router's estimate.
 
 Release 1.0
 -----------

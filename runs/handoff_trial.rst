@@ -302,3 +302,27 @@ The block's worst setup at its pins is 78.3 ps at the slow corner
 (``rw3_ready``, 90.2 ps before) and its thinnest hold +18.0 ps in the
 netlist at ``rr_in_data`` (15.7 ps before). The lane's worst hold against
 its budgets is 30.4 ps (30.9 ps before).
+
+With 4 ps at the bank's tree stage
+----------------------------------
+
+The clean run at commit ``af7017a`` (run record Hold margin of the bank's
+tree stage) wrote the hand-off again, and ``tests/handoff/run_trial.sh`` ran
+on it from a bare folder in 3 minutes 42 seconds::
+
+    supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
+    chip floorplan: die 520.0 by 400.0 um, block at (80.028, 70.2), 53 ports
+    top cell cqd_top: 317.088 by 228.960 um from (0.000, 0.000), abstract 317.088 by 228.960 um
+    pins: 1689 in the abstract with 1769 rectangles, 0 without a pin shape, 0 without a label
+    gds check: PASS
+    func   fast       47     271.4 rw2_ready          24.5 rr_in_write       276.1 rw2_ready          15.4 rr_in_write    +175.9 rst_n            +12.3 rr_out_write
+    func   slow       47      99.4 rw2_ready          66.9 rr_in_write       114.8 rw2_ready          50.8 rr_in_write    +291.1 rst_n            +23.5 rw2_ready
+    cqd_bank_func_fast: 40 ports, worst setup 217.3 ps (rw_ready), worst hold 31.8 ps (rec_entry)
+    cqd_lane_func_fast: 38 ports, worst setup 128.3 ps (alloc_enq_bank), worst hold 30.4 ps (scan_out)
+    port timing: no negative slack
+
+The block's worst setup at its pins is 99.4 ps at the slow corner
+(``rw2_ready``, 78.3 ps at ``rw3_ready`` before) and its thinnest hold
++15.4 ps in the netlist at ``rr_in_write`` (18.0 ps at ``rr_in_data``
+before). The bank's worst setup against its budgets is 64.3 ps at the slow
+corner and its worst hold 31.8 ps at the fast one.

@@ -476,3 +476,68 @@ figures with it.
      - 0
      - 0 (sign-off)
      - 1,148
+   * - `Hold margin of the bank's tree stage <tree_hold_margin.rst>`_
+     - 49fc688
+     - ``cqd_bank``
+     - GDS, trial E (delay cells in the bank's hold repair); the flow's
+       report with coupling; setup short; not kept
+     - -33.8
+     - -372.9
+     - +6.3
+     - 0
+     - not read
+     - 11,746
+   * - 
+     - 49fc688
+     - ``cqd_lane``
+     - GDS, trial F (4 ps at every tree stage); the flow's report with
+       coupling; setup short; the lane not kept
+     - -68.3
+     - -176.3
+     - +6.1
+     - 0
+     - not read
+     - not read
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS, trials F and G (4 ps at the bank's tree stage, kept); the
+       flow's report with coupling
+     - +17.8
+     - 0
+     - +6.0
+     - 0
+     - not read
+     - 11,894
+   * - 
+     - 49fc688
+     - ``cqd_lane``
+     - GDS; SIGNOFF PASS from a fresh clone, commit af7017a (layout as at
+       5ceb8f6)
+     - +83.0 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,367
+   * - 
+     - 49fc688
+     - ``cqd_bank``
+     - GDS; SIGNOFF PASS, commit af7017a (4 ps at the tree stage)
+     - +64.9 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 11,894
+   * - 
+     - 49fc688
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (port buffers, tool row), commit af7017a; flat
+       ``clk`` skew within 13.1 ps
+     - +114.9 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,174
