@@ -14,7 +14,8 @@ repair's buffer limit. The RTL is still the one frozen at commit
 clean run at commit ``af7017a``. It is not released: the top keeps one item
 open that the sign-off command cannot judge for this floorplan, so ``make
 signoff SIGNOFF_FLAGS=--release`` cannot pass at the top. The release runs
-at the earlier candidate commits ``6a66efb`` and ``6026542`` confirm it.
+at the earlier candidate commits ``6a66efb`` and ``6026542`` and (below) at
+this one, ``3e13330``, confirm it.
 
 .. list-table::
    :header-rows: 1
@@ -45,21 +46,21 @@ the one at ``dabae9d`` (run record Coupling) built the lanes with plain hold
 buffers, and the one at ``5ceb8f6`` (run record Delay cells for hold) the
 bank partition with an 8 ps margin at its tree stage.
 
-The release run at the earlier candidate, before the bank's change, was
-``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at commit ``6026542``
-on the build of the clean run at ``5ceb8f6``. It rebuilt
+The release run was ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at
+the candidate commit ``3e13330`` on the clean run's build. It rebuilt
 nothing but the hand-off's listings, ran every check again against the
-release bars and ended after 3,884 s with exit 2::
+release bars and ended after 3,527 s with exit 2::
 
     cqd_lane: SIGNOFF PASS cqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     cqd_bank: SIGNOFF PASS cqd_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     cqd_top: SIGNOFF FAIL cqd_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
-    FAIL  electrical   18 of 19 items passed, 34 s
+    FAIL  electrical   18 of 19 items passed, 26 s
             fail port_buffers: 1339 ports meet logic with no buffer or pad between: cpl0_data[0], ...
-    PASS  mutants      2 of 2 items passed, 1277 s
+    PASS  mutants      2 of 2 items passed, 1185 s
 
-The release run at the earlier candidate ``6a66efb``, on the build of the
-clean run at ``dabae9d``, ended the same way after 3,853 s.
+The release runs at the earlier candidates ``6a66efb``, on the build of the
+clean run at ``dabae9d``, and ``6026542``, on that of the clean run at
+``5ceb8f6``, ended the same way after 3,853 s and 3,884 s.
 
 The lane and the bank partition meet the release bars, with their ``record``
 checks comparing every figure with ``runs/signoff.csv``. At the top every

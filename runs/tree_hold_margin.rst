@@ -200,7 +200,10 @@ power rose by 0.1 mW. The top, whose tree and repairs were built again on
 the bank's new views, took 245 more hold cells and 233 fewer repair cells.
 Its ``reg_clk`` tree now reaches ``u_lane3`` 30.5 ps after the ring's
 other registers at the slow corner, against 4.6 ps before, inside the
-100 ps bound; the ``clk`` skew margin rose to 16.9 ps.
+100 ps bound: in the tree stage's second branch choice every source for
+that branch that came closer than 19 ps on placement estimates gave its
+input a slower edge than the tree's figure. The ``clk`` skew margin rose to
+16.9 ps.
 
 .. image:: images/tree_hold_margin_cqd_bank.png
    :width: 240
@@ -211,6 +214,16 @@ The routed bank partition of the clean run at ``af7017a``.
    :width: 480
 
 The routed top of the same run.
+
+Release run
+-----------
+
+``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at the candidate commit
+``3e13330``, on the clean run's build, ended after 3,527 s with exit 2: the
+lane and the bank partition SIGNOFF PASS (29 checks each), the top SIGNOFF
+FAIL on ``electrical`` alone (the port-buffer item, 1,339 ports, which the
+release bars do not let stand open as a tool row), its mutant draw passed,
+and all seven own checks passed.
 
 Not done or not checked
 -----------------------
