@@ -14,26 +14,18 @@ and the clean run that followed.
 The cause
 ---------
 
-The bank's tree stage log of the clean run at ``5ceb8f6``:
+The bank's tree stage of the clean run at ``5ceb8f6`` found 27,469
+endpoints under its 8 ps hold margin, 15,080 of which met hold and missed
+only the margin. Its hold repair stopped at the repair's buffer limit, after
+12,184 buffers, and the stage ended with fast hold 30.5 ps short (TNS
+-828.7 ps) in the flow's estimate with coupling. The global route stage
+then had to mend that hold and repair setup on the same rows: setup stood
+26.4 ps short after the stage, and its hold repair reported that most ends
+lacked the setup slack for cells that make way. After the ECO the flow's
+estimate read setup 17.1 ps short. The lane's and the top's tree stages
+stayed under the limit. The router's lines are quoted in ``tools/README.rst``.
 
-::
-
-    [INFO RSZ-0046] Found 27469 endpoints with hold violations.
-    [INFO RSZ-9967] 15080 of them meet hold and miss the margin alone. ...
-    [INFO RSZ-0032] Inserted 12184 hold buffers.
-    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 12184 buffers, ...
-    corner fast   setup worst   184.1 TNS       0.0  hold worst   -30.5 TNS    -828.7
-
-The hold repair reached its buffer limit with fast hold still 30.5 ps
-short. The global route stage then had to mend that hold and repair setup
-on the same rows: setup stood 26.4 ps short after the stage (``Unable to
-repair all setup violations``) and its hold repair reported that most ends lacked
-the setup slack for cells that make way (RSZ-9480). After the ECO the
-flow's estimate read setup 17.1 ps short. The lane's and the top's tree
-stages stayed under the limit.
-
-Of the 27,469 endpoints, 15,080 met hold and missed only the 8 ps margin.
-That margin was set, before the layout timed coupling, for the error of the
+The 8 ps margin was set, before the layout timed coupling, for the error of the
 placement's wire estimate. With 4 ps, the global route stage's margin, the
 tree stage's repair keeps within the limit, and the two routed stages keep
 their margins, so the hold left at sign-off is still set by the ECO's 6 ps.
