@@ -6,8 +6,11 @@ routes and in the ECO on the routed layout, with margins of 8, 4 and 6 ps
 over the constraints' 10 ps of hold uncertainty. Since every stage times
 with the router's estimate of coupling (run record `Coupling
 <coupling.rst>`_), the bank partition carried 16,161 hold cells, and the
-router's estimate read its setup 9.8 ps short on three endpoints of the
-final layout (commit ``5ceb8f6``). This run record covers the change that
+router's estimate read its setup short on four endpoints of the final
+layout (commit ``5ceb8f6``): 9.8, 7.9, 5.8 and 2.6 ps, TNS -26.1 ps, all on
+paths from the input ports ``rw_ready``, ``rst_n`` and ``db_*`` against
+their budgets. The run record Coupling and the README at that commit
+counted three. This run record covers the change that
 lowers the tree stage's margin of the bank to 4 ps, the trials on the way
 and the clean run that followed.
 
