@@ -1,9 +1,12 @@
 // Allocator between the lanes' per-bank queues and the bank slices.
 // We count the completions that each lane holds for each bank and the free
-// places of each slice's input FIFO. Every cycle a 4x4 wavefront allocator
-// finds a maximal matching of lanes to banks, so a lane and a bank that could
-// be paired are never both left idle. An enqueue pulse already requests in the
-// cycle it arrives.
+// places of each slice's input FIFO. Every cycle one round of request, grant
+// and accept runs with round-robin pointers on both sides, and a wavefront
+// over the lanes and banks left over completes it to a maximal matching, so a
+// lane and a bank that could be paired are never both left idle. Only the
+// first round moves the pointers, so lanes that wait for one bank alone are
+// granted it in turn. An enqueue pulse already requests in the cycle it
+// arrives.
 module cqd_alloc
   import cqd_pkg::*;
 (
@@ -19,24 +22,43 @@ module cqd_alloc
 );
 
   localparam int BANK_W = $clog2(BANKS);
+  localparam int LANE_W = $clog2(LANES);
   localparam int QUEUE_W = $clog2(LANE_BUFFER_DEPTH + 1);
   localparam int CREDIT_W = $clog2(SLICE_FIFO_DEPTH + 1);
-
-  // The wavefront walks diagonals of a square array.
-  localparam int SIDE = LANES;
-  localparam int PHASES = 2 * SIDE;
 
   logic [LANES-1:0][BANKS-1:0][QUEUE_W-1:0] queue_count;
   logic [LANES-1:0][BANKS-1:0]              queue_waiting;
   logic [BANKS-1:0][CREDIT_W-1:0]           credit_count;
   logic [BANKS-1:0]                         credit_left;
-  logic [PHASES-1:0]                        phase;
+  logic [BANKS-1:0][LANE_W-1:0]             bank_pointer;
+  logic [LANES-1:0][BANK_W-1:0]             lane_pointer;
 
   logic [LANES-1:0][BANKS-1:0]              arrival;
   logic [LANES-1:0][BANKS-1:0]              request;
-  logic [PHASES-1:0][LANES-1:0][BANKS-1:0]  wave;
+  logic [BANKS-1:0][LANES-1:0]              offered;
+  logic [BANKS-1:0][LANES-1:0]              granted;
+  logic [LANES-1:0][BANKS-1:0]              received;
+  logic [LANES-1:0][BANKS-1:0]              accepted;
+  logic [LANES-1:0]                         lane_matched;
+  logic [BANKS-1:0]                         bank_matched;
+  logic [LANES-1:0][BANKS-1:0]              filled;
   logic [LANES-1:0][BANKS-1:0]              match;
   logic [BANKS-1:0]                         bank_taken;
+
+  // Round-robin pick: the first set bit at or after the pointer
+  function automatic logic [3:0] round_robin(input logic [3:0] candidates, input logic [1:0] pointer);
+    logic [3:0] pick;
+    logic [1:0] index;
+    pick = '0;
+    for (int step = 3; step >= 0; step--) begin
+      index = pointer + 2'(step);
+      if (candidates[index]) begin
+        pick = '0;
+        pick[index] = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
 
   // requests
   always_comb begin
@@ -44,50 +66,77 @@ module cqd_alloc
       for (int bank = 0; bank < BANKS; bank++) begin
         arrival[lane][bank] = enq_valid[lane] && enq_bank[lane] == BANK_W'(bank);
         request[lane][bank] = (queue_waiting[lane][bank] || arrival[lane][bank]) && credit_left[bank];
+        offered[bank][lane] = request[lane][bank];
       end
     end
   end
 
-  // wavefront
-  // One copy per priority phase runs in parallel and the current phase picks
-  // its result, which is shallower than a circular array. A phase is a first
-  // diagonal and a direction in which the lanes are ranked. The diagonal moves
-  // on every cycle and the direction turns every four cycles. With a single
-  // direction, lane 0 would win three times in four against lane 1 for one
-  // bank. Cells of one diagonal share no lane and no bank, so they decide side
-  // by side.
+  // grant and accept
   always_comb begin
-    logic [LANES-1:0]  lane_open;
-    logic [BANKS-1:0]  bank_open;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      granted[bank] = round_robin(offered[bank], bank_pointer[bank]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        received[lane][bank] = granted[bank][lane];
+      end
+      accepted[lane] = round_robin(received[lane], lane_pointer[lane]);
+      lane_matched[lane] = |accepted[lane];
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_matched[bank] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_matched[bank] = bank_matched[bank] || accepted[lane][bank];
+      end
+    end
+  end
+
+  // wavefront over the rest
+  // Cells of one diagonal share no lane and no bank, so they decide side by
+  // side, and four diagonals leave no open lane and open bank with a request
+  // between them.
+  always_comb begin
+    logic [LANES-1:0] lane_open;
+    logic [BANKS-1:0] bank_open;
     logic [BANK_W-1:0] bank;
-    int rank;
-    for (int first = 0; first < PHASES; first++) begin
-      lane_open = '1;
-      bank_open = '1;
-      for (int step = 0; step < SIDE; step++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          rank = (first < SIDE) ? lane : (SIDE - lane) % SIDE;
-          bank = BANK_W'((first + step + SIDE - rank) % SIDE);
-          wave[first][lane][bank] = request[lane][bank] && lane_open[lane] && bank_open[bank];
-          lane_open[lane] = lane_open[lane] && !wave[first][lane][bank];
-          bank_open[bank] = bank_open[bank] && !wave[first][lane][bank];
-        end
+    lane_open = ~lane_matched;
+    bank_open = ~bank_matched;
+    for (int step = 0; step < LANES; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank = BANK_W'((step + lane) % BANKS);
+        filled[lane][bank] = request[lane][bank] && lane_open[lane] && bank_open[bank];
+        lane_open[lane] = lane_open[lane] && !filled[lane][bank];
+        bank_open[bank] = bank_open[bank] && !filled[lane][bank];
       end
     end
   end
 
-  always_comb begin
-    match = '0;
-    for (int first = 0; first < PHASES; first++) begin
-      match = match | ({LANES*BANKS{phase[first]}} & wave[first]);
-    end
-  end
+  assign match = accepted | filled;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_taken[bank] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         bank_taken[bank] = bank_taken[bank] || match[lane][bank];
+      end
+    end
+  end
+
+  // pointers
+  // A bank's pointer moves past the lane that accepted it, and a lane's past
+  // the bank it accepted. Grants of the wavefront leave them where they are.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_pointer <= '0;
+      lane_pointer <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (accepted[lane][bank]) begin
+            bank_pointer[bank] <= LANE_W'(lane + 1);
+            lane_pointer[lane] <= BANK_W'(bank + 1);
+          end
+        end
       end
     end
   end
@@ -147,15 +196,6 @@ module cqd_alloc
         credit_count[bank] <= credit_count[bank] - 1'b1;
         credit_left[bank] <= credit_count[bank] != CREDIT_W'(1);
       end
-    end
-  end
-
-  // priority phase
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= PHASES'(1);
-    end else begin
-      phase <= {phase[PHASES-2:0], phase[PHASES-1]};
     end
   end
 
