@@ -1,9 +1,11 @@
 // One bank slice: admission check, producer forwarding loop and host address.
 // Every cycle one operation (a record, a register access or a recompute) may
 // issue and read the consumer and configuration macros, and then the producer
-// macro one edge later. The loop takes the producer index forwarded from the
-// two operations ahead, admits a record only while the index differs from the
-// limit, and writes the new index back from the loop register. A record takes
+// macro one edge later. Two rings share each producer word, so the two
+// operations ahead forward both halves of a word that they will write, and
+// an operation that meets one of them skips its read. The loop admits a
+// record only while its index differs from the limit, and writes the new
+// index back from the loop register. A record takes
 // its output queue entry at issue, and every record or recompute broadcasts
 // its ring's level when the level has changed.
 module cqd_slice
@@ -139,8 +141,10 @@ module cqd_slice
   logic [THRESHOLD_W-1:0] a_threshold [3];
   logic [15:0]  a_bound [3];
   logic [2:0]   a_zero;
-  logic         a_hit_one;
-  logic         a_hit_two;
+  logic         a_word_one;
+  logic         a_word_two;
+  logic         a_same_one;
+  logic         a_same_two;
   logic [31:0]  a_result;
 
   // stage B: forwarding loop
@@ -155,17 +159,23 @@ module cqd_slice
   logic [2:0]   b_zero;
   logic [3:0]   b_log2;
   logic [43:0]  b_base;
-  logic         b_hit_one;
-  logic         b_hit_two;
+  logic         b_same_one;
+  logic         b_partner_one;
+  logic         b_same_two;
+  logic         b_partner_two;
   logic [31:0]  b_result;
   logic [15:0]  prod_index;
+  logic [15:0]  prod_partner;
   logic [15:0]  current;
+  logic [15:0]  partner;
   logic         at_limit;
   logic         admit;
   logic         b_prod_write;
   logic [15:0]  next_index;
   logic [15:0]  loop_index;
   logic [15:0]  loop_index_last;
+  logic [15:0]  loop_partner;
+  logic [15:0]  loop_partner_last;
 
   // stage C: write back, address and level
   logic         c_record;
@@ -241,10 +251,9 @@ module cqd_slice
     end
   end
 
-  // A forced slot that finds both register access and recompute held back
-  // is tried again in the next two cycles. Two lost slots leave no producer
-  // writer in flight, so a held-back producer read always goes by then, while
-  // a doorbell stream can take at most three slots from the records.
+  // A forced slot whose owner is held back by a consumer write is tried again
+  // in the next two cycles, so a doorbell stream can take at most three slots
+  // from the records.
   assign forced = (forced_retry != 2'd0) || (slot_count == SLOT_COUNT_W'(FORCED_SLOT_PERIOD - 1));
   assign record_ready = head_valid && room;
 
@@ -254,23 +263,16 @@ module cqd_slice
   assign recompute_ready = candidate_valid && !a_recompute && !b_recompute;
 
   // Hold an operation back when its consumer word is written at this edge,
-  // or when the producer word it reads next cycle is then written for the
-  // other ring of the word. A producer read of its own ring is skipped and
-  // covered by forwarding instead.
+  // because the macro must not read a word that it writes. The producer
+  // word needs no hold, as its reads that meet a write are skipped and
+  // covered by forwarding.
   function automatic logic word_clash(input logic write, input logic [6:0] write_word, input logic [6:0] word);
     return write && (write_word == word);
   endfunction
 
-  function automatic logic partner_clash(input logic write, input logic [7:0] write_ring, input logic [7:0] ring);
-    return write && (write_ring[7:1] == ring[7:1]) && (write_ring[0] != ring[0]);
-  endfunction
-
-  assign record_blocked = word_clash(cons_write, cons_write_ring[7:1], head_ring[7:1]) ||
-                          partner_clash(b_may_write, b_ring, head_ring);
-  assign access_blocked = (access_cons_read && word_clash(cons_write, cons_write_ring[7:1], acc_ring[7:1])) ||
-                          (access_prod_read && partner_clash(b_may_write, b_ring, acc_ring));
-  assign recompute_blocked = word_clash(cons_write, cons_write_ring[7:1], candidate_ring[7:1]) ||
-                             partner_clash(b_may_write, b_ring, candidate_ring);
+  assign record_blocked = word_clash(cons_write, cons_write_ring[7:1], head_ring[7:1]);
+  assign access_blocked = access_cons_read && word_clash(cons_write, cons_write_ring[7:1], acc_ring[7:1]);
+  assign recompute_blocked = word_clash(cons_write, cons_write_ring[7:1], candidate_ring[7:1]);
 
   assign access_go = access_waiting && !access_blocked;
   assign recompute_go = recompute_ready && !recompute_blocked;
@@ -362,7 +364,7 @@ module cqd_slice
       a_access <= issue && pick_access;
       a_recompute <= issue && pick_recompute;
       a_may_write <= issue && (pick_record || (pick_access && access_prod_write));
-      a_prod_read <= issue && (pick_record || pick_recompute || (pick_access && access_prod_read));
+      a_prod_read <= issue && (pick_record || pick_recompute || (pick_access && (access_prod_read || access_prod_write)));
     end
   end
 
@@ -391,9 +393,12 @@ module cqd_slice
     end
   end
 
-  // Only operations that may write the producer index are forwarded.
-  assign a_hit_one = b_may_write && (b_ring == a_ring);
-  assign a_hit_two = c_may_write && (c_ring == a_ring);
+  // Only operations that may write the producer index are forwarded, with
+  // the other half of their word, which they read or took forwarded.
+  assign a_word_one = b_may_write && (b_ring[7:1] == a_ring[7:1]);
+  assign a_word_two = c_may_write && (c_ring[7:1] == a_ring[7:1]);
+  assign a_same_one = b_ring[0] == a_ring[0];
+  assign a_same_two = c_ring[0] == a_ring[0];
 
   always_comb begin
     case (acc_field)
@@ -404,11 +409,13 @@ module cqd_slice
   end
 
   // producer macro
-  // The read is skipped when a hit will replace it or the operation has no
-  // use for it. The write port is driven straight from the loop register.
+  // The read is skipped when a forwarded word will replace it or the
+  // operation has no use for it. The write port is driven straight from the
+  // loop register, and a producer write of a register access reads the word
+  // first for the other half that it forwards.
   cqd_rf_128x64 u_prod_ram (
     .clk(clk),
-    .rd_en(a_prod_read && !a_hit_one && !a_hit_two),
+    .rd_en(a_prod_read && !a_word_one && !a_word_two),
     .rd_addr(a_ring[7:1]),
     .rd_data(prod_word),
     .wr_en(c_write_back),
@@ -432,15 +439,19 @@ module cqd_slice
       b_access <= 1'b0;
       b_recompute <= 1'b0;
       b_may_write <= 1'b0;
-      b_hit_one <= 1'b0;
-      b_hit_two <= 1'b0;
+      b_same_one <= 1'b0;
+      b_partner_one <= 1'b0;
+      b_same_two <= 1'b0;
+      b_partner_two <= 1'b0;
     end else begin
       b_record <= a_record;
       b_access <= a_access;
       b_recompute <= a_recompute;
       b_may_write <= a_may_write;
-      b_hit_one <= a_hit_one;
-      b_hit_two <= a_hit_two;
+      b_same_one <= a_word_one && a_same_one;
+      b_partner_one <= a_word_one && !a_same_one;
+      b_same_two <= !a_word_one && a_word_two && a_same_two;
+      b_partner_two <= !a_word_one && a_word_two && !a_same_two;
     end
   end
 
@@ -460,7 +471,33 @@ module cqd_slice
   // unchanged, so a record behind it never sees a slot that was not used.
   assign b_prod_write = b_access && access_prod_write;
   assign prod_index = b_ring[0] ? prod_word[47:32] : prod_word[15:0];
-  assign current = b_hit_one ? loop_index : (b_hit_two ? loop_index_last : prod_index);
+  assign prod_partner = b_ring[0] ? prod_word[15:0] : prod_word[47:32];
+
+  always_comb begin
+    case (1'b1)
+      b_same_one: begin
+        current = loop_index;
+        partner = loop_partner;
+      end
+      b_partner_one: begin
+        current = loop_partner;
+        partner = loop_index;
+      end
+      b_same_two: begin
+        current = loop_index_last;
+        partner = loop_partner_last;
+      end
+      b_partner_two: begin
+        current = loop_partner_last;
+        partner = loop_index_last;
+      end
+      default: begin
+        current = prod_index;
+        partner = prod_partner;
+      end
+    endcase
+  end
+
   assign at_limit = (current == b_limit);
   assign admit = b_record && b_enabled && !at_limit;
 
@@ -478,6 +515,8 @@ module cqd_slice
   always_ff @(posedge clk) begin
     loop_index <= next_index;
     loop_index_last <= loop_index;
+    loop_partner <= partner;
+    loop_partner_last <= loop_partner;
   end
 
   always_ff @(posedge clk) begin
