@@ -197,6 +197,7 @@ proc read_constraints {} {
     set data {}
     set facing {}
     set register_fed [get_ports -quiet $::register_fed_inputs]
+    set reg_clk_scan [chain_ports scan_in $::reg_clk_chains]
     foreach port [all_inputs -no_clocks] {
       set name [get_full_name $port]
       set faces 0
@@ -205,7 +206,7 @@ proc read_constraints {} {
           set faces 1
         }
       }
-      if {[string match rr_in_* $name] || $name eq "reg_rst_n"} {
+      if {[string match rr_in_* $name] || $name eq "reg_rst_n" || $port in $reg_clk_scan} {
         lappend ring $port
       } elseif {$faces} {
         lappend facing $port
@@ -225,10 +226,12 @@ proc read_constraints {} {
     # The top's scan pins reach the first flops of its own chains and the
     # scan enables of its flops across a few microns. Function mode cuts
     # their hold, so they take shift mode's check here, where the repair
-    # meets it.
+    # meets it, each against the clock of its chain.
     unset_path_exceptions -hold -from [get_ports {scan_in* scan_en}]
     set_false_path -setup -from [get_ports scan_en]
-    set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports scan_in*]
+    set_input_delay -min 0 {*}[at_mean_arrival clk] [chain_ports scan_in $::clk_chains]
+    set_input_delay -min 0 {*}[at_mean_arrival reg_clk] [chain_ports scan_in $::reg_clk_chains]
+    set_input_delay -add_delay -min 0 {*}[at_mean_arrival reg_clk] [get_ports scan_en]
   }
 
   # Timing with coupling, where the router's settings give it

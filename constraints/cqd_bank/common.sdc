@@ -62,3 +62,18 @@ proc output_budget {edge delay ports} {
     set_output_delay -max $delay {*}$edge $ports
     set_output_delay -min 0 {*}$edge $ports
 }
+
+# scan chains by clock
+# The ring node's flops form the last chain, on reg_clk.
+set scan_chain_count 48
+set reg_clk_chains {47}
+set clk_chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    if {$chain ni $reg_clk_chains} {
+        lappend clk_chains $chain
+    }
+}
+
+proc chain_ports {name chains} {
+    get_ports [lmap chain $chains {format {%s[%d]} $name $chain}]
+}

@@ -29,5 +29,8 @@ output_budget $reg_clk_edge 2500 [get_ports {rr_out_valid rr_out_write rr_out_er
 # test pins
 # The scan pins are timed in function too, at half the period, which holds
 # for any place that the chains take.
-input_budget $clk_edge 500 [get_ports {mbist_mode scan_en scan_in}]
-output_budget $clk_edge 500 [get_ports scan_out]
+input_budget $clk_edge 500 [get_ports {mbist_mode scan_en}]
+input_budget $clk_edge 500 [chain_ports scan_in $clk_chains]
+output_budget $clk_edge 500 [chain_ports scan_out $clk_chains]
+input_budget $reg_clk_edge 500 [chain_ports scan_in $reg_clk_chains]
+output_budget $reg_clk_edge 500 [chain_ports scan_out $reg_clk_chains]
