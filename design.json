@@ -81,7 +81,11 @@
       "+test=reset_both +seed=7",
       "+test=mbist",
       "+test=mixed +seed=2",
-      "+test=sweep +reg_period_ns=1"
+      "+test=sweep +reg_period_ns=1",
+      "+test=fairness",
+      "+test=paired_rate +seed=1",
+      "+test=paired_rate +seed=2",
+      "+test=paired_rate +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -208,6 +208,10 @@ package cqd_ref_pkg;
     int recent_rings[$];
     longint last_write_cycle = 0;
 
+    // lane of each ring write, in port order, while lane_log is set
+    bit lane_log = 1'b0;
+    int written_lanes[BANKS][$];
+
     // producer index written behind completions that are still on their way to the host
     int jump_ring = -1;
     longint jump_after = 0;
@@ -308,6 +312,8 @@ package cqd_ref_pkg;
       end
       item = outstanding[number];
       outstanding.delete(number);
+      if (lane_log)
+        written_lanes[bank].push_back(item.lane);
       if (data !== item.data)
         fail($sformatf("bank %0d wrote data %h for completion %0d, expected %h",
                        bank, data, number, item.data));

@@ -13,6 +13,10 @@ module cqd_tb;
   localparam int CORE_RESET_LENGTH = 16;
   localparam int REGISTER_RESET_LENGTH = 8;
 
+  // allocator fairness, in clk cycles
+  localparam int FAIRNESS_WARMUP = 400;
+  localparam int FAIRNESS_WINDOW = 600;
+
   // run options
   string test_name = "workload";
   int seed = 1;
@@ -577,14 +581,16 @@ module cqd_tb;
       write_register(lane_register(lane, ENTRY + 16'(entry)), entry_word(primary, alternate));
     endtask
 
-    // Rings start empty at a random index. Each programming step is taken for all rings
-    // in turn, so that the staging register is seldom written again.
-    task automatic apply_plan();
+    // Rings start empty at a random index, or at index 0 with `from_zero`. Each programming
+    // step is taken for all rings in turn, so that the staging register is seldom written again.
+    task automatic apply_plan(bit from_zero = 1'b0);
       foreach (plan_rings[i])
         commit_config(plan_rings[i], disabled_config(plan_words[i]));
       foreach (plan_rings[i]) begin
         logic [15:0] start;
         start = 16'(random32());
+        if (from_zero)
+          start = '0;
         if (plan_high[i] >= 0)
           start[15:12] = 4'(plan_high[i]);
         write_register(bank_register(RING_PROD + 16'(plan_rings[i])), 32'(start));
@@ -2923,6 +2929,186 @@ module cqd_tb;
                board.written_count, board.settled_drops);
     endtask
 
+    // allocator fairness ------------------------------------------------------------------
+
+    // Four rings in every bank and 32 entries on every lane, eight to each bank with two
+    // flows each. A lane's pool then decides which bank it waits on. The rings sit at even
+    // indices, so that no two share an index word and the order seen is the allocator's alone.
+    function automatic int fairness_ring(int bank, int k);
+      return BANKS * 2 * (k % 4) + bank;
+    endfunction
+
+    task automatic setup_fairness(output logic [23:0] bank_flows[LANES][BANKS][$]);
+      clear_plan();
+      for (int k = 0; k < 4; k++)
+        for (int bank = 0; bank < BANKS; bank++)
+          plan_ring(fairness_ring(bank, k),
+                    ring_config(ring_base(fairness_ring(bank, k)), 15, 1'b1, 31, 31, 31));
+      for (int lane = 0; lane < LANES; lane++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bank_flows[lane][bank].delete();
+          for (int k = 0; k < 8; k++) begin
+            logic [23:0] flow;
+            int entry;
+            flow = fresh_flow(lane);
+            entry = int'(toeplitz(plan_keys[lane], flow));
+            plan_entry(lane, entry, fairness_ring(bank, k), fairness_ring(bank, k + 1));
+            bank_flows[lane][bank].push_back(flow);
+            bank_flows[lane][bank].push_back(find_flow(plan_keys[lane], entry));
+          end
+        end
+      apply_plan(1'b1);
+      open_lanes();
+    endtask
+
+    // Checks the order in which one bank wrote the records of lanes that all waited on it.
+    // Round robin gives every waiting lane one turn between two turns of another.
+    function automatic void check_turns(int bank, bit [LANES-1:0] waiting, int turns[$]);
+      int count[LANES];
+      int since[LANES][LANES];
+      bit granted[LANES];
+      int most;
+      int least;
+      int worst_wait;
+      int wrong;
+      string name;
+      string counts;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        count[lane] = 0;
+        granted[lane] = 1'b0;
+        for (int other = 0; other < LANES; other++)
+          since[lane][other] = 0;
+      end
+      worst_wait = 0;
+      wrong = 0;
+      foreach (turns[i]) begin
+        int lane;
+        lane = turns[i];
+        count[lane]++;
+        if (!waiting[lane]) begin
+          fail($sformatf("bank %0d wrote a record of lane %0d, which offered nothing", bank, lane));
+          continue;
+        end
+        if (granted[lane])
+          for (int other = 0; other < LANES; other++) begin
+            if (other == lane || !waiting[other])
+              continue;
+            if (since[lane][other] > worst_wait)
+              worst_wait = since[lane][other];
+            if (since[lane][other] > 1) begin
+              if (wrong < 4)
+                fail($sformatf("bank %0d granted lane %0d %0d times between two grants of lane %0d (turn %0d of the window)",
+                               bank, other, since[lane][other], lane, i));
+              wrong++;
+            end
+          end
+        granted[lane] = 1'b1;
+        for (int other = 0; other < LANES; other++)
+          since[lane][other] = 0;
+        for (int other = 0; other < LANES; other++)
+          if (other != lane)
+            since[other][lane]++;
+      end
+
+      // shares over the window
+      name = "";
+      counts = "";
+      most = 0;
+      least = turns.size();
+      for (int lane = 0; lane < LANES; lane++)
+        if (waiting[lane]) begin
+          name = {name, $sformatf("%0d", lane)};
+          counts = {counts, $sformatf(" %0d", count[lane])};
+          if (count[lane] > most)
+            most = count[lane];
+          if (count[lane] < least)
+            least = count[lane];
+        end
+      $display("FIGURE fairness_spread_lanes_%s %0d (bank %0d, records%s, worst wait %0d)",
+               name, most - least, bank, counts, worst_wait);
+      if (turns.size() < FAIRNESS_WINDOW / 2)
+        fail($sformatf("bank %0d wrote only %0d records in %0d cycles for lanes %s",
+                       bank, turns.size(), FAIRNESS_WINDOW, name));
+      if (most - least > 1)
+        fail($sformatf("bank %0d shared %0d grants unevenly among waiting lanes %s:%s",
+                       bank, turns.size(), name, counts));
+    endfunction
+
+    task automatic test_fairness();
+      logic [23:0] bank_flows[LANES][BANKS][$];
+      int subset;
+
+      watchdog_cycles = 200000;
+      setup_fairness(bank_flows);
+      subset = 0;
+      for (int lanes = 0; lanes < 1 << LANES; lanes++) begin
+        bit [LANES-1:0] waiting;
+        int bank;
+        int turns[$];
+        waiting = LANES'(lanes);
+        if ($countones(waiting) < 2)
+          continue;
+        bank = subset % BANKS;
+        subset++;
+
+        // every lane of the subset offers to one bank in every cycle
+        for (int lane = 0; lane < LANES; lane++) begin
+          traffic[lane].pool.delete();
+          if (waiting[lane])
+            traffic[lane].pool = bank_flows[lane][bank];
+        end
+        start_traffic(100, 100, 0);
+        repeat (FAIRNESS_WARMUP) @(negedge clk);
+        board.written_lanes[bank].delete();
+        board.lane_log = 1'b1;
+        repeat (FAIRNESS_WINDOW) @(negedge clk);
+        board.lane_log = 1'b0;
+        turns = board.written_lanes[bank];
+        check_turns(bank, waiting, turns);
+        drain();
+      end
+      if (board.settled_drops != 0)
+        fail($sformatf("%0d completions dropped in the fairness test", board.settled_drops));
+    endtask
+
+    // rate with paired index words ----------------------------------------------------------
+
+    // Rings 0 to 31 are indices 0 to 7 of every bank, so each bank's traffic falls on four
+    // producer words and four consumer words, two rings to a word.
+    task automatic test_paired_rate();
+      real rate;
+      longint per_bank[BANKS];
+
+      watchdog_cycles = 200000;
+      clear_plan();
+      for (int ring = 0; ring < 32; ring++)
+        plan_ring(ring, ring_config(ring_base(ring), 12, 1'b1, 31, 31, 31));
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          int bank;
+          bank = entry % BANKS;
+          plan_entry(lane, entry, BANKS * random_below(8) + bank, BANKS * random_below(8) + bank);
+        end
+        while (plan_pool[lane].size() < 4096)
+          plan_pool[lane].push_back(24'(random32()));
+      end
+      apply_plan(1'b1);
+      open_lanes();
+
+      start_traffic(100, 100, 8);
+      repeat (1000) @(negedge clk);
+      measure(20000, rate, per_bank);
+      $display("FIGURE paired_completions_per_cycle %0.3f", rate);
+      foreach (per_bank[bank])
+        $display("bank %0d: %0d completions", bank, per_bank[bank]);
+      if (rate < 3.5)
+        fail($sformatf("sustained rate %0.3f completions per cycle on rings 0 to 31 is below 3.5", rate));
+      drain();
+      if (board.settled_drops != 0)
+        fail($sformatf("%0d completions dropped on rings 0 to 31", board.settled_drops));
+    endtask
+
     task automatic run();
       initial_reset();
       case (test_name)
@@ -2938,6 +3124,8 @@ module cqd_tb;
         "mbist": test_mbist();
         "mixed": test_mixed();
         "sweep": test_sweep();
+        "fairness": test_fairness();
+        "paired_rate": test_paired_rate();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
