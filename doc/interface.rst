@@ -48,7 +48,7 @@ the two resets. A transfer on a valid/ready link happens at a rising edge of
    * - ``reg_clk``
      - in
      - 1
-     - register ring clock, 250 MHz, asynchronous to ``clk``
+     - register ring clock, 250 MHz or slower, in any phase to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -186,8 +186,9 @@ A dropped completion uses no slot and makes no ring write.
 Ring writes of one bank leave in the order the bank admitted them.
 ``rwN_valid`` stays high and ``rwN_addr`` and ``rwN_data`` stay stable until
 ``rwN_ready`` is high. Completions of one flow that go to one ring are admitted
-in acceptance order. Completions of different lanes to one ring are admitted in
-an order chosen by the allocator.
+in acceptance order, and so are completions of one lane to one bank.
+Completions of different lanes to one ring are admitted in an order chosen by
+the allocator.
 
 Software must keep ``0 <= producer - consumer <= size`` on every enabled ring.
 A doorbell that moves the consumer index beyond the producer index leaves the
@@ -228,7 +229,10 @@ A recompute takes an idle cycle of the bank's pipeline. Every 32nd cycle is
 given to a waiting register access or recompute, alternately, even while
 completions wait. Rings whose last broadcast level is 3 are recomputed first,
 then lower ring indices first. A change of level therefore reaches the
-mirrors late but is never lost, and completions keep at least 31 cycles in 32.
+mirrors late but is never lost. A forced cycle whose owner is held back is
+tried again in the next two cycles, so completions keep at least 29 cycles in
+32, less the cycles in which a doorbell to a record's consumer word holds it
+back.
 
 Register ring
 -------------
@@ -237,18 +241,21 @@ A request is one cycle of ``rr_in_valid`` = 1 at a ``reg_clk`` edge, with
 ``rr_in_write``, ``rr_in_addr`` and ``rr_in_data``. Exactly one response
 follows with ``rr_out_valid`` = 1 for one cycle, carrying the request's write
 bit and address, the read data (or, for a write, the write data) and
-``rr_out_error``. Only one request may be outstanding: a request sent before
-the previous response is undefined. A response comes after at least 8
-``reg_clk`` cycles. Its longest wait is set by the access (see the register
-tables). The error bit is set for an unknown address, a write to a read-only
+``rr_out_error``. Only one request may be outstanding, and a request sent
+before the previous response is undefined. ``reg_clk`` may stop while no
+request is outstanding, since traffic does not depend on it. A response comes
+after at least 8 ``reg_clk`` cycles. Its longest wait is set by the access
+(see the register tables). The error bit is set for an unknown address, a write to a read-only
 register, an access to a node whose core is in reset, and the cases named
 below. An access with the error bit set has no effect, with one exception:
 when ``rst_n`` falls while a node's core is performing an access, the access
 is answered with an error and a write may or may not have taken effect, so
-software reads the register again after the reset.
+software reads the register again after the reset. With ``rr_out_error``
+set, the read data is undefined.
 
 Address bits ``[19:16]`` select the node and ``[15:0]`` the register (one
-32-bit register per address).
+32-bit register per address). Bits outside the listed fields read 0, and
+writes ignore them.
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +476,8 @@ minimum length to take effect. Each may be applied alone at any time.
      - 16 ``clk`` cycles
      - every functional register in ``clk``: lane pipelines, buffers, ``sel``,
        ``cnt``, mirrors, ``LANE_CTRL``, ``LANE_KEY``; bank queues, pending
-       bits, last levels, drop counters; allocator and crossbar; the memory
-       test controller and its fail bits
+       bits, last levels, drop counters, the configuration staging register;
+       allocator and crossbar; the memory test controller and its fail bits
      - all SRAM contents (tables, configuration, indices); the register ring
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles (with ``clk`` running)
@@ -492,11 +499,12 @@ random. A ring is programmed in this order: its configuration with ``enable``
 ``enable`` = 1. In another order the ring is briefly recomputed from stale
 indices and may broadcast a wrong level until the index writes recompute it
 again (in a four-state simulation that level is unknown). A register request
-in flight when ``reg_rst_n`` falls gets no
-response; a write in flight may or may not have been performed. A request in
-the first ``reg_clk`` cycle after ``reg_rst_n`` rises is served normally. A
-completion offered in the first cycle after ``rst_n`` rises is not accepted
-(ready is low until enabled).
+in flight when ``reg_rst_n`` falls may still be answered in the first five
+``reg_clk`` cycles of the reset, and otherwise gets no response. A write in
+flight may or may not have been performed. A request in the first ``reg_clk``
+cycle after ``reg_rst_n`` rises is served normally, and so is one in the first
+``reg_clk`` cycle after ``rst_n`` rises. A completion offered in the first
+cycle after ``rst_n`` rises is not accepted (ready is low until enabled).
 
 ``mbist_mode`` may change only while ``rst_n`` is low, and must be stable for
 at least two ``clk`` cycles before ``rst_n`` rises.
@@ -538,9 +546,30 @@ ring writes stay closed.
      - bank N configuration (256x64)
      - ``u_bank.u_sliceN.u_cfg_ram.u_macro``
 
-The instance names are part of the interface: the macro models used in
-simulation take a stuck-at fault from the package ``cqd_fault_pkg`` of the
-testbench, which names one macro by the end of its instance path.
+The instance names are part of the interface, because the macro models used
+in simulation take a stuck-at fault from the testbench's package
+``cqd_fault_pkg``, which names one macro by the end of its instance path. A
+testbench sets the package's variables below, and the models apply the fault
+on every read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Type
+     - Meaning
+   * - ``fault_macro``
+     - ``string``
+     - the end of the macro's instance path, empty for no fault
+   * - ``fault_word``
+     - ``int``
+     - the faulty word, or -1 for every word
+   * - ``fault_bit``
+     - ``int``
+     - the faulty bit of the word
+   * - ``fault_value``
+     - ``bit``
+     - the stuck value
 
 .. ring map begin
 

@@ -451,8 +451,10 @@ different bank. Each lane then accepts one completion per cycle and each slice
 issues one record per cycle.
 
 The sustained target is 3.5 completions per cycle over uniformly hashed flows,
-with one doorbell per eight completions. Each slice then needs about 0.98 slots
-per cycle. That left too little when recomputes took slots from records
+with one doorbell per eight completions. It holds for tables that give each
+bank an equal share of the flows, because a bank writes at most one record a
+cycle, which limits any table to one completion per cycle over the busiest
+bank's share. At that rate each slice needs about 0.98 slots per cycle. That left too little when recomputes took slots from records
 (Design review, row R4). Recomputes now use only idle slots and the forced
 slot. Records lose the forced slot and, when its owner is held back, its two
 retries, so they keep at least 29 slots in 32. A record also waits a cycle
@@ -484,7 +486,9 @@ must cover at full rate, and the rest absorbs contention.
        acceptance, and a place is freed two edges after its grant. The other
        25 or so hold completions whose bank was won by another lane. With one
        list per bank there is no head-of-line blocking, and a slow bank holds
-       back only its own list. 32 is also the depth of one buffer macro.
+       back only its own list until that list fills the buffer. The lane then
+       stops accepting, and its completions to other banks wait too. 32 is
+       also the depth of one buffer macro.
    * - bank input queue (``SLICE_FIFO_DEPTH``)
      - 16
      - A credit used at grant edge G comes back for the grant at G + 7 (record
