@@ -346,8 +346,9 @@ completion and ``cnt`` of entry ``e`` is 0, writes the entry, sets its ``sel``
 to 0 and releases ``cplN_ready``. A write to ``LANE_KEY`` waits in the same way
 until every ``cnt`` is 0. A read of ``ENTRY`` holds ``cplN_ready`` low for the
 few cycles it needs the table's read port, and so does a read of
-``ENTRY_STATE`` (about seven cycles each, since both wait for the lane's
-pipeline to empty). A write of ``ENTRY`` that names a ring number of
+``ENTRY_STATE``. Both wait for the lane's four pipeline stages to empty. An
+``ENTRY`` read holds ``cplN_ready`` low for 5 cycles on an idle lane and for
+at most 9, and an ``ENTRY_STATE`` read for 3 and at most 7. A write of ``ENTRY`` that names a ring number of
 ``RINGS`` or more gets an error and changes nothing. The wait is unbounded while the host
 holds back the writes that the counts wait for. With ``LANE_CTRL.enable`` = 0
 and the lane drained, these writes take a few cycles.
