@@ -156,7 +156,10 @@ Lane partition
      - in, out
      - 500
      - test pins on the south edge
-     - half the period in function and memory test (6,000 ps in shift, as every port)
+     - half the period in function and memory test (6,000 ps in shift, as
+       every port). ``scan_in[13]`` and ``scan_out[13]``, the ring node's
+       chain, count against ``reg_clk``, and in shift ``scan_en`` against
+       both clocks
 
 The grant is the one input that does not end at a register. It selects the
 head of the granted bank's list and drives the buffer macros' read address
@@ -226,7 +229,10 @@ Bank partition
      - in, out
      - 500
      - test pins
-     - half the period in function and memory test (6,000 ps in shift, as every port)
+     - half the period in function and memory test (6,000 ps in shift, as
+       every port). ``scan_in[47]`` and ``scan_out[47]``, the ring node's
+       chain, count against ``reg_clk``, and in shift ``scan_en`` against
+       both clocks
 
 The ring writes and doorbells run straight to the block's east pins, which face
 the bank's own, so the bank gets the specification's delays plus the 50 ps of
@@ -240,7 +246,10 @@ Top
 The top's ports carry the specification's budgets unchanged: 400 ps on the
 completion pins, 500 ps on the ring write and doorbell pins (with a 10 fF
 load), 1,600 ps on the register ring against ``reg_clk`` and 2,000 ps on every
-pin in shift. ``rst_n`` and ``reg_rst_n`` are asynchronous and only bounded,
+pin in shift. In shift each scan pin counts against the clock of its chain
+(``reg_clk`` at pins 13, 27, 41, 55, 103 and 107) and ``scan_en`` against
+both clocks, so that hold is checked where a chain meets its pin.
+``rst_n`` and ``reg_rst_n`` are asynchronous and only bounded,
 to 1,000 ps, on their way to the first stages of their synchronizers. The
 scan pins are cut in function and memory test, where ``scan_en`` is held low.
 

@@ -173,11 +173,12 @@ models of ``make model``.
        2k reads the word at the edge at which it is written, and forwarding
        on a ring match does not cover it.
      - high
-     - The issue logic holds such an operation back one cycle, so the
-       producer macro is never read at a word being written. The model
-       checks the equivalent forwarding of whole words.
+     - Forwarding carries whole producer words, and an operation whose
+       word is being written skips its read and takes the forwarded word, so
+       the producer macro is never read at a word being written. The model
+       forwards in the same way.
      - Slice pipeline model; ``full`` (an X, Y, Z, X mix in which two of
-       the rings share a producer word)
+       the rings share a producer word); ``paired_rate``
    * - P4
      - A ring configured with enable 1 before its indices are written is
        recomputed from stale indices. In hardware the wrong level is
@@ -192,11 +193,12 @@ models of ``make model``.
        of P3 and of the doorbell hold-back cut the sustained rate to 3.32
        completions a cycle (3.70 with no pairs, 3.64 with 32 rings a bank).
      - medium
-     - None in this version. Forwarding whole producer words, as the slice
-       pipeline model does, would remove the producer half of the loss. The
-       workload run uses 32 rings a bank, and the README lists the weakness.
-     - ``workload`` (32 rings a bank); the eight-ring case was a trial run
-       only
+     - Forwarding whole producer words (row P3) removes the producer half
+       of the loss, and only the doorbell hold-back on a shared consumer
+       word remains. Rings 0 to 31, two to a word in every bank, now
+       sustain 3.648 to 3.672 completions a cycle in the simulator.
+     - ``paired_rate`` (rings 0 to 31, seeds 1 to 3, fails under 3.5);
+       ``workload`` (32 rings a bank)
    * - P6
      - Found by the lane's sign-off run: each register file draws several
        milliwatts (its Liberty power plus the specification's estimate)
@@ -255,6 +257,26 @@ models of ``make model``.
        the bank's 91 mW.
      - ``workload`` with a read monitor (trial run); sign-off ``power`` of
        ``cqd_bank``
+   * - P11
+     - Found by verification against the interface specification: the
+       allocator ranked lanes by a free-running phase, so with lanes 0, 1
+       and 2 waiting on one bank the grants repeated as 0, 1, 2, 0, 0, 2, 2,
+       1, and lane 1 got two in eight.
+     - medium
+     - Round-robin pointers on both sides, moved only by accepted grants of
+       the first round, and a wavefront over the rest for a maximal
+       matching (Allocator and crossbar).
+     - ``fairness`` (every subset of two to four lanes on one bank)
+   * - P12
+     - Found by verification against the constraints: the scan pins of the
+       ``reg_clk`` chains were budgeted against ``clk``, and the hold cut
+       between the clocks left no hold check from ``scan_in`` into the
+       chain's first flop or to ``scan_out``. On the lane laid out at 0539594 the
+       check read -10.4 ps against its budget once it was made.
+     - high
+     - Those pins are timed against ``reg_clk`` in every mode, and
+       ``scan_en`` against both clocks in shift. The layout repairs them.
+     - Sign-off ``slack`` in shift at every level; flat timing in shift
    * - F1
      - The plan's pin table put the bank partition's ``rr_in_*`` and scan
        ports on its south edge, 2.16 um from the die edge. The margin there

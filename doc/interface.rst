@@ -888,9 +888,12 @@ it. The orientation is the macro's own on the die.
 Test features
 -------------
 
-``scan_en`` = 1 shifts every chain by one bit per ``clk`` edge, ``scan_in[K]``
-to ``scan_out[K]``. Chains are described in the scan chain description of the
-hand-off. The RTL ties ``scan_out`` low; the layout stitches the chains.
+``scan_en`` = 1 shifts every chain by one bit per edge of its clock,
+``scan_in[K]`` to ``scan_out[K]``. The chains at ``K`` = 13, 27, 41, 55, 103 and
+107 hold the register ring nodes' flops and run on ``reg_clk``, and the others
+run on ``clk``. Their scan pins are timed against their own clock, and
+``scan_en`` against both. Chains are described in the scan chain description
+of the hand-off. The RTL ties ``scan_out`` low; the layout stitches the chains.
 
 Partition ports
 ---------------

@@ -347,13 +347,20 @@ accepted at the coming edge, so the lane pipeline never stalls.
 Allocator and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The allocator is a 4x4 wavefront allocator. It keeps a count of queued
-completions for each lane and bank and a credit count of ``SLICE_FIFO_DEPTH``
-for each slice's input queue. It finds a maximal matching in each cycle, which
-means a lane and a bank that could be paired are not both left idle. The
-priority diagonal moves on each cycle and the direction turns after four
-cycles, to keep the grants fair between lanes. The crossbar has one output mux
-and register per bank, placed beside its slice.
+The allocator keeps a count of queued completions for each lane and bank and
+a credit count of ``SLICE_FIFO_DEPTH`` for each slice's input queue. Each cycle
+it runs one round of request, grant and accept with round-robin pointers on
+both sides. Every bank with a credit grants the first requesting lane at or
+after its pointer, and every lane accepts the first granting bank at or after
+its own. An accepted grant moves the bank's pointer to the lane after the one
+it granted and the lane's pointer to the bank after the one it accepted. A
+wavefront over the lanes and banks that the round left unmatched then
+completes a maximal matching, so a lane and a bank that could be paired are
+never both left idle. Wavefront grants leave the pointers alone, and lanes
+that wait for one bank alone are granted it in turn (0, 1, 2, 0, 1, 2 for
+three lanes). The testbench checks this for every subset of two to four lanes
+(``fairness``). The crossbar has one output mux and register per bank, placed
+beside its slice.
 
 Bank slice
 ~~~~~~~~~~
@@ -362,7 +369,8 @@ The loop register drives the producer macro's write port, and the index is
 written back one edge after the loop. Forwarding two deep covers the two
 operations whose write has not yet reached the macro, and the producer read is
 skipped when a forward will replace it. Only records (dropped ones included)
-and producer writes forward their index. A producer write passes through the
+and producer writes forward, and each forwards its whole producer word: its
+own index and the partner ring's half, which it read or took forwarded. A producer write passes through the
 loop like a record, so the operation behind it takes the written index.
 Recomputes and configuration writes leave the index alone and forward
 nothing. The cycle before edge 14 also computes the level from the new
@@ -378,7 +386,7 @@ with no record to issue. One slot in ``FORCED_SLOT_PERIOD`` (32) is given by
 force to a waiting register access or recompute, alternately when both wait.
 This bounds the wait of a register access under any traffic (Design review,
 row 5.4, and the interface specification, section Bank registers). A forced
-slot whose owner is held back by one of the hazards below is tried again in
+slot whose owner is held back by a consumer write (below) is tried again in
 the next two cycles. Pending rings whose last broadcast level is 3 are
 recomputed first, then lower indices first.
 
@@ -390,20 +398,19 @@ sets the bit when it takes its own slot, not when the request arrives, so no
 recompute can pass it. A consumer write sets it at the write port, as a
 doorbell does.
 
-Two hazards on the index macros are handled at issue, and neither macro is
-ever read at a word that is being written:
+Neither index macro is ever read at a word that is being written:
 
 * An operation that reads the consumer index (a record, a recompute or a
   register read) waits one cycle when a doorbell writes its consumer word at
   that edge. The check compares words, not rings, because rings ``2k`` and
   ``2k + 1`` share one. The operation then reads the new index, and it waits
   again for as long as doorbells keep writing that word.
-* The producer macro also holds two rings a word. An operation whose producer
-  read at the next edge meets a write to its partner ring (the other half of
-  its word) waits one cycle, because the macro's read during a write is
-  undefined. The slice pipeline model forwards whole words instead, which is
-  equivalent. A producer read of the same ring needs no wait, since
-  forwarding replaces it.
+* The producer macro also holds two rings a word, and its read during a
+  write is undefined. An operation whose producer read at the next edge meets
+  a write to either ring of its word skips the read and takes the word from
+  the forwarding, so it never waits. A register write of a producer index
+  reads its word first, for the partner half that it forwards. The slice
+  pipeline model forwards whole words in the same way.
 
 Software programs a ring in a fixed order: configuration with ``enable`` = 0,
 then the producer and consumer indices, then configuration with ``enable`` = 1
@@ -1363,8 +1370,8 @@ written.
      - Synthesis came out well above the planned cell counts, and 768 comes
        nearest them.
      - R5
-   * - An operation whose partner ring in the producer word is written at its
-       read edge waits one cycle.
+   * - Forwarding carries whole producer words, and an operation whose word
+       is written at its read edge takes the forwarded word.
      - The producer macro holds two rings a word, and forwarding on a ring
        match does not cover a read of a word being written.
      - P3
