@@ -71,21 +71,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,fairness",
       "+test=move",
       "+test=full",
       "+test=backpressure",
-      "+test=registers +reg_period_ns=1",
+      "+test=registers,paired_rate +reg_period_ns=1",
       "+test=reset_core +reg_period_ns=1",
       "+test=reset_ring",
       "+test=reset_both +seed=7",
       "+test=mbist",
       "+test=mixed +seed=2",
-      "+test=sweep +reg_period_ns=1",
-      "+test=fairness",
-      "+test=paired_rate +seed=1",
-      "+test=paired_rate +seed=2",
-      "+test=paired_rate +seed=3"
+      "+test=sweep +reg_period_ns=1"
     ]
   },
   "spec": "doc/interface.rst",

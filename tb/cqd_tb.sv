@@ -16,6 +16,7 @@ module cqd_tb;
   // allocator fairness, in clk cycles
   localparam int FAIRNESS_WARMUP = 400;
   localparam int FAIRNESS_WINDOW = 600;
+  localparam int PAIRED_DRAWS = 3;
 
   // run options
   string test_name = "workload";
@@ -288,6 +289,10 @@ module cqd_tb;
   // The tests and the steps they share are methods of one class, because Verilator copies
   // a module's tasks into every caller, and the bench then grew too large to compile.
   class runner;
+
+    // worst share spread and wait over the fairness subsets
+    int fairness_spread = 0;
+    int fairness_wait = 0;
 
     task automatic schedule_doorbell(int ring, logic [15:0] index, longint target);
       host.script_ring.push_back(ring);
@@ -3025,8 +3030,11 @@ module cqd_tb;
           if (count[lane] < least)
             least = count[lane];
         end
-      $display("FIGURE fairness_spread_lanes_%s %0d (bank %0d, records%s, worst wait %0d)",
-               name, most - least, bank, counts, worst_wait);
+      $display("fairness lanes %s on bank %0d: records%s, worst wait %0d", name, bank, counts, worst_wait);
+      if (most - least > fairness_spread)
+        fairness_spread = most - least;
+      if (worst_wait > fairness_wait)
+        fairness_wait = worst_wait;
       if (turns.size() < FAIRNESS_WINDOW / 2)
         fail($sformatf("bank %0d wrote only %0d records in %0d cycles for lanes %s",
                        bank, turns.size(), FAIRNESS_WINDOW, name));
@@ -3038,8 +3046,10 @@ module cqd_tb;
     task automatic test_fairness();
       logic [23:0] bank_flows[LANES][BANKS][$];
       int subset;
+      longint drops;
 
       watchdog_cycles = 200000;
+      drops = board.settled_drops;
       setup_fairness(bank_flows);
       subset = 0;
       for (int lanes = 0; lanes < 1 << LANES; lanes++) begin
@@ -3068,8 +3078,10 @@ module cqd_tb;
         check_turns(bank, waiting, turns);
         drain();
       end
-      if (board.settled_drops != 0)
-        fail($sformatf("%0d completions dropped in the fairness test", board.settled_drops));
+      $display("FIGURE fairness_worst_spread %0d", fairness_spread);
+      $display("FIGURE fairness_worst_wait %0d", fairness_wait);
+      if (board.settled_drops != drops)
+        fail($sformatf("%0d completions dropped in the fairness test", board.settled_drops - drops));
     endtask
 
     // rate with paired index words ----------------------------------------------------------
@@ -3078,40 +3090,68 @@ module cqd_tb;
     // producer words and four consumer words, two rings to a word.
     task automatic test_paired_rate();
       real rate;
+      real worst;
       longint per_bank[BANKS];
+      longint drops;
 
-      watchdog_cycles = 200000;
-      clear_plan();
-      for (int ring = 0; ring < 32; ring++)
-        plan_ring(ring, ring_config(ring_base(ring), 12, 1'b1, 31, 31, 31));
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          int bank;
-          bank = entry % BANKS;
-          plan_entry(lane, entry, BANKS * random_below(8) + bank, BANKS * random_below(8) + bank);
+      watchdog_cycles = 400000;
+      worst = 4.0;
+      for (int draw = 0; draw < PAIRED_DRAWS; draw++) begin
+        clear_plan();
+        for (int ring = 0; ring < 32; ring++)
+          plan_ring(ring, ring_config(ring_base(ring), 12, 1'b1, 31, 31, 31));
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int entry = 0; entry < ENTRIES; entry++) begin
+            int bank;
+            bank = entry % BANKS;
+            plan_entry(lane, entry, BANKS * random_below(8) + bank, BANKS * random_below(8) + bank);
+          end
+          while (plan_pool[lane].size() < 4096)
+            plan_pool[lane].push_back(24'(random32()));
         end
-        while (plan_pool[lane].size() < 4096)
-          plan_pool[lane].push_back(24'(random32()));
-      end
-      apply_plan(1'b1);
-      open_lanes();
+        apply_plan(1'b1);
+        open_lanes();
+        drops = board.settled_drops;
 
-      start_traffic(100, 100, 8);
-      repeat (1000) @(negedge clk);
-      measure(20000, rate, per_bank);
-      $display("FIGURE paired_completions_per_cycle %0.3f", rate);
-      foreach (per_bank[bank])
-        $display("bank %0d: %0d completions", bank, per_bank[bank]);
-      if (rate < 3.5)
-        fail($sformatf("sustained rate %0.3f completions per cycle on rings 0 to 31 is below 3.5", rate));
-      drain();
-      if (board.settled_drops != 0)
-        fail($sformatf("%0d completions dropped on rings 0 to 31", board.settled_drops));
+        start_traffic(100, 100, 8);
+        repeat (1000) @(negedge clk);
+        measure(20000, rate, per_bank);
+        $display("paired draw %0d: %0.3f completions per cycle, per bank %0d %0d %0d %0d",
+                 draw, rate, per_bank[0], per_bank[1], per_bank[2], per_bank[3]);
+        if (rate < worst)
+          worst = rate;
+        if (rate < 3.5)
+          fail($sformatf("sustained rate %0.3f completions per cycle on rings 0 to 31 (draw %0d) is below 3.5",
+                         rate, draw));
+        drain();
+        if (board.settled_drops != drops)
+          fail($sformatf("%0d completions dropped on rings 0 to 31", board.settled_drops - drops));
+        pulse_core_reset();
+      end
+      $display("FIGURE paired_completions_per_cycle %0.3f", worst);
     endtask
 
+    // A comma list runs its tests in turn, with a core reset between them, so that
+    // the bench stays within the sign-off command's number of runs.
     task automatic run();
+      string names[$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
       initial_reset();
-      case (test_name)
+      foreach (names[i]) begin
+        if (i > 0)
+          pulse_core_reset();
+        run_one(names[i]);
+      end
+    endtask
+
+    task automatic run_one(string name);
+      case (name)
         "workload": test_workload();
         "latency": test_latency();
         "move": test_move();
@@ -3126,7 +3166,7 @@ module cqd_tb;
         "sweep": test_sweep();
         "fairness": test_fairness();
         "paired_rate": test_paired_rate();
-        default: fail($sformatf("unknown test %s", test_name));
+        default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
 
