@@ -294,6 +294,9 @@ module cqd_tb;
     int fairness_spread = 0;
     int fairness_wait = 0;
 
+    // worst rate over the paired-ring draws
+    real paired_worst = 4.0;
+
     task automatic schedule_doorbell(int ring, logic [15:0] index, longint target);
       host.script_ring.push_back(ring);
       host.script_index.push_back(index);
@@ -3090,12 +3093,10 @@ module cqd_tb;
     // producer words and four consumer words, two rings to a word.
     task automatic test_paired_rate();
       real rate;
-      real worst;
       longint per_bank[BANKS];
       longint drops;
 
       watchdog_cycles = 400000;
-      worst = 4.0;
       for (int draw = 0; draw < PAIRED_DRAWS; draw++) begin
         clear_plan();
         for (int ring = 0; ring < 32; ring++)
@@ -3118,8 +3119,8 @@ module cqd_tb;
         measure(20000, rate, per_bank);
         $display("paired draw %0d: %0.3f completions per cycle, per bank %0d %0d %0d %0d",
                  draw, rate, per_bank[0], per_bank[1], per_bank[2], per_bank[3]);
-        if (rate < worst)
-          worst = rate;
+        if (rate < paired_worst)
+          paired_worst = rate;
         if (rate < 3.5)
           fail($sformatf("sustained rate %0.3f completions per cycle on rings 0 to 31 (draw %0d) is below 3.5",
                          rate, draw));
@@ -3128,7 +3129,7 @@ module cqd_tb;
           fail($sformatf("%0d completions dropped on rings 0 to 31", board.settled_drops - drops));
         pulse_core_reset();
       end
-      $display("FIGURE paired_completions_per_cycle %0.3f", worst);
+      $display("FIGURE paired_completions_per_cycle %0.3f", paired_worst);
     endtask
 
     // A comma list runs its tests in turn, with a core reset between them, so that
