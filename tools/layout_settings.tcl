@@ -18,3 +18,20 @@ proc time_with_coupling {} {
     set_signoff_aim -placed -coupling 2
   }
 }
+
+# The router evens out standing clock trees on the global routes, where a
+# level asks for it (route_tree_repair).
+if {[llength [info commands repair_clock_tree]] > 0} {
+  proc even_clock_trees {slew} {
+    repair_clock_tree -max_slew $slew
+  }
+}
+
+# The router's repair on extracted wires, where a level asks for it
+# (routed_repair): rounds of setup, hold and limit repair, each routed and
+# timed again and undone where it loses.
+if {[llength [info commands repair_routed_timing]] > 0} {
+  proc repair_on_routes {hold_margin extract_args route_args} {
+    repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+  }
+}
