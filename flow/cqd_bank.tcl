@@ -40,3 +40,13 @@ set tree_hold_margin 4
 # Slew that the tree is built to on every clock pin (ps), inside the
 # constraints' clock-path limit of 80 ps for what routing adds.
 set clock_tree_slew 60
+
+# routed repair
+# Slice 0 has only a thin strip above its macros, and part of its input
+# queue lands west of them. The trees of the queue's entries then cross the
+# macros, and their routed edges reached 150 ps. The global route stage
+# evens out the trees on the global routes, and the ECO stage repairs
+# setup, hold and limits on extracted wires and buffers the slow clock nets
+# (see eco.tcl).
+set route_tree_repair 1
+set routed_repair 1

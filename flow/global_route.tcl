@@ -11,6 +11,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+if {$route_tree_repair && [llength [info procs even_clock_trees]] > 0} {
+  even_clock_trees $clock_tree_slew
+  estimate_parasitics -global_routing
+}
 if {[llength $blocks] > 0} {
   source flow/partition_clocks.tcl
   report_branch_gaps
