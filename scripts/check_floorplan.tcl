@@ -411,7 +411,7 @@ proc scan_sinks {net} {
       if {[string match scan_in* $pin]} {
         lappend found [list partition $inst]
       }
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_sinks [$output getNet]]

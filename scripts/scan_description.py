@@ -61,9 +61,9 @@ def read_netlist(level):
             continue
         instance = plain(instance)
         pins = {pin: net.strip() for pin, net in connection.findall(body)}
-        if cell.startswith(("BUF", "HB", "INV")) and "A" in pins and "Y" in pins:
+        if cell.startswith(("BUF", "HB", "INV", "CKINVDC")) and "A" in pins and "Y" in pins:
             loads.setdefault(plain(pins["A"]), []).append((instance, "A"))
-            outputs[instance] = (plain(pins["Y"]), cell.startswith("INV"))
+            outputs[instance] = (plain(pins["Y"]), cell.startswith(("INV", "CKINVDC")))
         elif cell.startswith("SDF") and "SI" in pins and "QN" in pins:
             loads.setdefault(plain(pins["SI"]), []).append((instance, "SI"))
             outputs[instance] = (plain(pins["QN"]), True)
