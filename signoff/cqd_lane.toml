@@ -103,13 +103,6 @@ to = ["u_ring_node.rr_out_error", "u_ring_node.rr_out_data"]
 reason = "the answer word is held until its toggle has passed the synchronizer into reg_clk"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring_node.*"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "the reg_clk chain ends on scan_out, which carries nothing while scan_en is held low"
-
-[[crossing]]
 scheme = "static"
 from = ["mbist_mode", "scan_en"]
 reason = "mode pins, set while the core is in reset and held through the mode"
