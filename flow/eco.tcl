@@ -8,7 +8,51 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts "before repair"
 report_corners
 
-set block [ord::get_db_block]
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# New cells are placed in the gaps of the rows while every other cell
+# keeps its place and wires, and only their nets and the given ones are
+# routed again.
+proc route_new_cells {before extra_nets} {
+  set block [ord::get_db_block]
+  set touched $extra_nets
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  puts "new cells: [expr {[llength [$block getInsts]] - [dict size $before]}], nets routed again: [llength $touched]"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build/reports/eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer $::top_layer -skip_antennas -verbose 1
+}
 
 # Clock nets whose far loads see an edge slower than clock_split_slew
 # Each is listed with its far loads (over 20 um from the driver), their
@@ -67,11 +111,7 @@ proc slow_clock_nets {} {
 # centre or halfway from the driver. The new buffers are placed in the gaps
 # of the rows and only their nets are routed again.
 proc split_clock_nets {nets halfway} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+  set before [cell_names]
   set index 0
   foreach entry $nets {
     lassign $entry name worst far x y driver_x driver_y
@@ -84,36 +124,8 @@ proc split_clock_nets {nets halfway} {
       -buffer_name clock_split_$index -net_name clock_split_net_$index
     incr index
   }
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend touched [$iterm getNet]
-        }
-      }
-    }
-  }
   global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::build/reports/eco_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer $::top_layer -skip_antennas
+  route_new_cells $before {}
 }
 
 if {$routed_repair && [llength [info procs repair_on_routes]] > 0} {
@@ -141,53 +153,13 @@ if {$routed_repair && [llength [info procs repair_on_routes]] > 0} {
   # Hold repair on extracted wires
   # Global routes underestimate the short scan hops between clock-gate
   # branches, and a few of them miss hold by a picosecond once routed. The
-  # new buffers are placed in the gaps of the rows and only their nets are
-  # routed again. The 6 ps margin is for the top, where a partition's hold
-  # reads a few picoseconds worse when timed flat.
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-
+  # 6 ps margin is for the top, where a partition's hold reads a few
+  # picoseconds worse when timed flat. The nets that a delay cell left
+  # behind a port buffer are routed again too.
+  set before [cell_names]
   global_route -start_incremental
   repair_hold 6
-
-  # Cells that were added or moved have their nets' wires taken off.
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend touched [$iterm getNet]
-        }
-      }
-    }
-  }
-  # and so have the nets that a delay cell left behind a port buffer.
-  lappend touched {*}$rewired_nets
-  set touched [lsort -unique $touched]
-  puts "hold buffers: [expr {[llength [$block getInsts]] - [dict size $before]}], nets routed again: [llength $touched]"
-  # Only the new buffers may move: every other cell keeps its wires.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-
-  detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer $top_layer -skip_antennas -verbose 1
+  route_new_cells $before $rewired_nets
 }
 
 check_placement
