@@ -9,7 +9,7 @@ set block_pin_ports {rw_ready db_*}
 set top_layer M6
 
 # floorplan
-set utilization 0.52
+set utilization 0.5235
 set core_height 224.64
 
 # macros
@@ -41,12 +41,22 @@ set tree_hold_margin 4
 # constraints' clock-path limit of 80 ps for what routing adds.
 set clock_tree_slew 60
 
+# queue field fence
+# Slice 0 has only a thin strip above its macros, and the placement put
+# the ring, entry and lane bits of its input queue west of them. The gated
+# trees of the queue's entries then crossed the macros, their routed edges
+# reached 150 to 190 ps, and the buffers that mended them left 39 port
+# registers up to 64 ps from the mean clock arrival. Those 288 flops are
+# fenced east of the macros, in 12 by 28 um, about three times their area.
+# Fencing the whole queue there pushed the slice's other logic out of its
+# band and left 6.2% of the global routes over capacity.
+set fenced_inputs {0}
+set fence_width 12.0
+set fence_height 28.0
+
 # routed repair
-# Slice 0 has only a thin strip above its macros, and part of its input
-# queue lands west of them. The trees of the queue's entries then cross the
-# macros, and their routed edges reached 150 ps. The global route stage
-# evens out the trees on the global routes, and the ECO stage repairs
-# setup, hold and limits on extracted wires and buffers the slow clock nets
-# (see eco.tcl).
+# The global route stage evens out the trees on the global routes, and
+# the ECO stage repairs setup, hold and limits on extracted wires and
+# buffers the clock nets that are still slow (see eco.tcl).
 set route_tree_repair 1
 set routed_repair 1

@@ -19,6 +19,7 @@ if {![info exists corners]} {
 set register_fed_inputs {}
 set placement_repair 1
 set route_tree_repair 0
+set fenced_inputs {}
 set routed_repair 0
 set clock_split_slew 70.0
 set tree_hold_margin 8
