@@ -9,7 +9,7 @@ set block_pin_ports {rw_ready db_*}
 set top_layer M6
 
 # floorplan
-set utilization 0.5235
+set utilization 0.52
 set core_height 224.64
 
 # macros
