@@ -326,3 +326,27 @@ The block's worst setup at its pins is 99.4 ps at the slow corner
 +15.4 ps in the netlist at ``rr_in_write`` (18.0 ps at ``rr_in_data``
 before). The bank's worst setup against its budgets is 64.3 ps at the slow
 corner and its worst hold 31.8 ps at the fast one.
+
+Release 1.2
+-----------
+
+The clean run at commit ``a43e6ed`` (run record Round-robin grants,
+whole-word forwarding and shift hold) wrote the hand-off again, and
+``tests/handoff/run_trial.sh`` ran on it from a bare folder in 4 minutes 22
+seconds::
+
+    supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
+    chip floorplan: die 520.0 by 400.0 um, block at (80.028, 70.2), 53 ports
+    top cell cqd_top: 317.088 by 228.960 um from (0.000, 0.000), abstract 317.088 by 228.960 um
+    gds check: PASS
+    func   fast       47     271.9 rw3_ready          22.8 rr_in_addr        275.9 rw3_ready          14.8 rr_in_addr     +176.2 rst_n            +11.6 rw3_data
+    func   slow       47      97.7 rw3_ready          62.0 rr_in_addr        110.6 rw3_ready          45.5 rr_in_addr     +294.9 rst_n            +25.3 rw0_ready
+    cqd_bank_func_slow: 40 ports, worst setup 55.7 ps (rw_ready), worst hold 73.1 ps (rec_valid)
+    cqd_lane_func_fast: 38 ports, worst setup 123.5 ps (alloc_enq_bank), worst hold 31.2 ps (scan_out)
+    port timing: no negative slack
+
+The block's worst setup at its pins is 97.7 ps at the slow corner
+(``rw3_ready``, 99.4 ps at ``rw2_ready`` before) and its thinnest hold
++14.8 ps in the netlist at ``rr_in_addr`` (15.4 ps at ``rr_in_write``
+before). The bank's worst setup against its budgets is 55.7 ps at the slow
+corner (64.3 ps before).

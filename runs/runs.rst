@@ -541,3 +541,67 @@ figures with it.
      - 0
      - 0 (sign-off)
      - 1,174
+   * - `Round-robin grants, whole-word forwarding and shift hold <grants_and_forwarding.rst>`_
+     - c332b1f
+     - ``cqd_bank``
+     - GDS, first layout of the new RTL (commit 872553b); the flow's
+       report; clock edges up to 192.9 ps
+     - -23.2
+     - -51.0
+     - +0.1 (shift -2.2)
+     - 1.5% of the die over capacity (global routes)
+     - not read
+     - 12,405
+   * - 
+     - c332b1f
+     - ``cqd_bank``
+     - GDS, trial Q (routed repair and split clock nets); the flow's
+       report; clock edges up to 153.4 ps before the split
+     - +19.7
+     - 0
+     - +3.0
+     - 1.5% (global routes)
+     - not read
+     - 12,434
+   * - 
+     - c332b1f
+     - ``cqd_bank``
+     - GDS, trial U (queue fields fenced, 52%), commit a43e6ed; the flow's
+       report
+     - +10.9
+     - 0
+     - +6.3
+     - 0.3% (global routes)
+     - not read
+     - 12,423
+   * - 
+     - c332b1f
+     - ``cqd_lane``
+     - GDS; SIGNOFF PASS, clean run at a43e6ed
+     - +74.0 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,384
+   * - 
+     - c332b1f
+     - ``cqd_bank``
+     - GDS; SIGNOFF OPEN (die area, pending), clean run at a43e6ed
+     - +44.4 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 12,423
+   * - 
+     - c332b1f
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (port buffers, tool row; the bank's pending
+       item), clean run at a43e6ed
+     - +107.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,172
