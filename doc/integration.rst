@@ -1,7 +1,7 @@
 Firebug-CQD integration notes
 =============================
 
-The block is delivered as one hard macro, ``cqd_top``, 317.088 um by
+The block is delivered as one hard macro, ``cqd_top``, 317.520 um by
 228.960 um, with the four lanes and the bank partition inside it as hardened
 blocks. ``make handoff`` writes the hand-off to ``build/handoff``: a folder
 for each level, the scan chain description and the memory test's register
@@ -168,7 +168,10 @@ macro on the ``cqd_top`` die.
 The block has 108 scan chains, ``scan_in[K]`` to ``scan_out[K]``, of at most
 428 flops, shifted at 100 MHz with ``scan_en`` = 1 and ``mbist_mode`` = 0.
 Chains 0 to 55 are the lanes' 14 each, 56 to 103 the bank's and 104 to 107
-the top's own.
+the top's own. Chains 13, 27, 41, 55, 103 and 107 hold the register ring
+nodes and shift on ``reg_clk``, the others on ``clk``. In shift the tester
+drives each chain's pins against its own clock and ``scan_en`` against
+both, as the shift mode constraints of each level give them.
 
 ``make check-scan`` shifts 170 chains over the three levels, because it
 checks each level's netlist on its own: the lane's 14 chains, the bank's 48
@@ -222,7 +225,5 @@ Known limits
 ------------
 
 The SRAM timing and power views of the kit are typical only, so paths
-through SRAMs, power and drop are estimates. The sustained rate falls to
-3.32 completions a cycle when only eight rings a bank in adjacent pairs carry
-the traffic (design review, row P5). The kit has no timing view of its tap
+through SRAMs, power and drop are estimates. The kit has no timing view of its tap
 cells, so a timing session reads them as empty black boxes.

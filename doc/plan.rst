@@ -465,7 +465,11 @@ bank's share. At that rate each slice needs about 0.98 slots per cycle. That lef
 (Design review, row R4). Recomputes now use only idle slots and the forced
 slot. Records lose the forced slot and, when its owner is held back, its two
 retries, so they keep at least 29 slots in 32. A record also waits a cycle
-whenever a doorbell writes its consumer word. Under a doorbell every cycle
+whenever a doorbell writes its consumer word. Rings that share index words
+lose nothing else, because producer words are forwarded whole (Bank slice):
+with the flows on rings 0 to 31, two rings to a word in every bank, the
+worst of three draws sustains 3.645 completions per cycle (``paired_rate``
+in the sign-off bench of the clean run at commit ``a43e6ed``). Under a doorbell every cycle
 levels reach the lanes late, but none is lost, because a pending bit stays set
 until its recompute has issued.
 
@@ -925,7 +929,7 @@ places (16 of 146 bits and 8 of 183 bits in each slice). The longest chain,
 Floorplan
 ---------
 
-The die is 317.1 um by 229.0 um (1.385:1), wider east-west. Completions enter
+The die is 317.5 um by 229.0 um (1.387:1), wider east-west. Completions enter
 on the west and ring writes leave on the east, and the floorplan follows the
 data from west to east.
 
@@ -949,10 +953,10 @@ Width                                        um
 ===========================================  ======
 lane                                         150.82
 column with a channel each side              55.24
-bank partition                               106.43
-east edge of the bank to the core edge       0.27
-core                                         312.77
-die, with 2.16 um of margin each side        317.09
+bank partition                               106.97
+east edge of the bank to the core edge       0.16
+core                                         313.20
+die, with 2.16 um of margin each side        317.52
 ===========================================  ======
 
 The column and its channels are planned as 12 + 32 + 12 um. The
@@ -960,7 +964,7 @@ partitions stand on a grid of 0.432 um by 2.16 um, where their pins meet the
 top's tracks, and the floorplan script rounds the core down a step of it, so
 the gap between the lanes and the bank partition comes out at 55.24 um and
 neither channel beside the column exceeds 12 um. The bank partition's east
-edge stands 0.27 um inside the core, on that grid.
+edge stands 0.16 um inside the core, on that grid.
 
 The height is four lane pitches of 56.16 um, each a 49.68 um lane and the
 6.48 um channel below it, which makes 224.64 um. The bank partition is
@@ -1008,7 +1012,10 @@ Lane pitch   Lane height  Lane channel  Die              Ratio    Area
 54.00 um     49.68 um     4.32 um       321.0 x 220.3    1.46     70,720 um2
 ===========  ===========  ============  ===============  =======  ===========
 
-The ratio stays between 1.35 and 1.45, which the physical check holds. A
+The table was worked out with the bank partition of release 1.1, 106.43 um
+wide. The bank of release 1.2 is 0.54 um wider, which adds one 0.432 um step
+to the core, so the chosen row's die is 317.5 by 229.0 um (72,699 um2,
+1.387:1). The ratio stays between 1.35 and 1.45, which the physical check holds. A
 pitch of 54 um puts the die over the 1.45 bound, and at 56.16 um a taller
 lane makes the die narrower. We stop at a 6.48 um
 channel (three steps of the macro grid): the 29 scan wires take about an
@@ -1049,7 +1056,7 @@ its east end, and reach the ring root in the column through the north margin
 Die outline
 ~~~~~~~~~~~
 
-The die is 317.088 um by 228.960 um, so ``die_area_um2`` is 72,600 against
+The die is 317.520 um by 228.960 um, so ``die_area_um2`` is 72,699 against
 the specification's 76,000. Release 1.0 had 16.5 um rows of port buffers on
 the west, east and south edges and measured 349.056 um by 254.880 um
 (88,967 um2). Those rows held 1,542 buffers in front of partition pins that
@@ -1065,18 +1072,22 @@ the synthesized cell area, counting each flop at the size of its scan twin.
 =====================================  ===============  ===============
 Item                                   ``cqd_lane``     ``cqd_bank``
 =====================================  ===============  ===============
-cells, flops at scan size              3,729 um2        9,798 um2
+cells, flops at scan size              3,729 um2        9,866 um2
 starting utilization                   54%              52%
-area for the cells                     6,905 um2        18,842 um2
+area for the cells                     6,905 um2        18,973 um2
 macros                                 587 um2          5,056 um2
-core area                              7,492 um2        23,898 um2
+core area                              7,492 um2        24,031 um2
 height                                 49.68 um         224.64 um
                                        (184 rows)       (832 rows)
-width, rounded up to whole sites       150.82 um        106.43 um
+width, rounded up to whole sites       150.82 um        106.97 um
 =====================================  ===============  ===============
 
 For example, the lane's width is (3,729 / 0.54 + 587) / 49.68 = 150.81 um,
-which rounds up to 150.82 um at the 0.054 um site.
+which rounds up to 150.82 um at the 0.054 um site. The RTL of release 1.2
+added 68 um2 of cells to the bank, so at the specification's 52% its width
+grew from 106.43 um to 106.97 um and its die from 23,909 um2 to 24,031
+um2, over the 23,950 um2 that the specification's limit derived from the
+RTL at its freeze. That item stands in ``signoff/pending``.
 
 Clock tree, hold repair and routing add cells, mostly hold buffers. In the
 clean run at commit ``af7017a`` the routed lane holds 31,677 cells at 63.2%
@@ -1113,7 +1124,12 @@ bank        configuration    back to back with the consumer macro, mirrored so i
 ==========  ===============  ==============================================================
 
 Each slice is centred on the height of its lane, 56.16 um apart (a 49.68 um
-lane and the 6.48 um channel below it).
+lane and the 6.48 um channel below it). Slice 0's macros come within 3.4 to
+7.4 um of the bank's north edge, so its input queue is fenced into the part
+of its band east of the macros. Without the fence the placement of release
+1.2 put the ring, entry and lane bits of the queue's entries west of the
+macros, and the entries' gated clock trees crossed them (run record
+Round-robin grants, whole-word forwarding and shift hold).
 
 Pins
 ~~~~
