@@ -166,7 +166,7 @@ the hand-off netlists, its partition copy and the lower left corner of the
 macro on the ``cqd_top`` die.
 
 The block has 108 scan chains, ``scan_in[K]`` to ``scan_out[K]``, of at most
-428 flops, shifted at 100 MHz with ``scan_en`` = 1 and ``mbist_mode`` = 0.
+430 flops, shifted at 100 MHz with ``scan_en`` = 1 and ``mbist_mode`` = 0.
 Chains 0 to 55 are the lanes' 14 each, 56 to 103 the bank's and 104 to 107
 the top's own. Chains 13, 27, 41, 55, 103 and 107 hold the register ring
 nodes and shift on ``reg_clk``, the others on ``clk``. In shift the tester

@@ -915,8 +915,8 @@ Level         Flops       Chains                        ``clk`` chains          
                                                                                 chain
 ============  ==========  ============================  ======================  ==========
 ``cqd_lane``  5,559       ``LANE_SCAN_CHAINS`` = 14     13 of 419 to 420 flops  108 flops
-``cqd_bank``  20,181      ``BANK_SCAN_CHAINS`` = 48     47 of 427 to 428 flops  108 flops
-``cqd_top``   1,216 own   ``TOP_SCAN_CHAINS`` = 4       3 of 342 to 343 flops   188 flops
+``cqd_bank``  20,317      ``BANK_SCAN_CHAINS`` = 48     47 of 429 to 430 flops  108 flops
+``cqd_top``   1,224 own   ``TOP_SCAN_CHAINS`` = 4       3 of 345 to 346 flops   188 flops
 ============  ==========  ============================  ======================  ==========
 
 The ``reg_clk`` chain of each level is on its last port. The top's ports carry
@@ -924,7 +924,7 @@ The ``reg_clk`` chain of each level is on its last port. The top's ports carry
 top's own. In the lane the entries' select bits and counts (2,304 flops) and
 the mirror (1,536) make up most of the flops, and the bank's are mostly queue
 places (16 of 146 bits and 8 of 183 bits in each slice). The longest chain,
-428 flops, leaves 14% headroom and shifts in 4.3 us at 100 MHz.
+430 flops, leaves 14% headroom and shifts in 4.3 us at 100 MHz.
 
 Floorplan
 ---------
