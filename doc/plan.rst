@@ -1090,9 +1090,9 @@ um2, over the 23,950 um2 that the specification's limit derived from the
 RTL at its freeze. That item stands in ``signoff/pending``.
 
 Clock tree, hold repair and routing add cells, mostly hold buffers. In the
-clean run at commit ``af7017a`` the routed lane holds 31,677 cells at 63.2%
-utilization and the routed bank partition 72,848 at 63.1%, against 24,346
-and 49,633 at synthesis.
+clean run at commit ``a43e6ed`` the routed lane holds 31,544 cells at 63.5%
+utilization and the routed bank partition 78,115 at 65.5%, against 24,346
+and 49,955 at synthesis.
 
 The top's own cells take about 740 um2 at synthesis, a tenth of the column.
 The column's width is set by routing. At the middle of the column
