@@ -38,7 +38,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.100]
 
-# Partition outline at RTL freeze: 52% starting utilization gives 103.09 x 231.93 um
+# Partition outline at 52% starting utilization of the RTL with whole-word
+# producer forwarding: 9,866 um2 of cells and 5,056 um2 of macros on a height
+# of 224.64 um give 106.97 x 224.64 um (24,031 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 23950
+max = 24050
