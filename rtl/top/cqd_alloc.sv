@@ -1,12 +1,9 @@
 // Allocator between the lanes' per-bank queues and the bank slices.
 // We count the completions that each lane holds for each bank and the free
-// places of each slice's input FIFO. Every cycle one round of request, grant
-// and accept runs with round-robin pointers on both sides, and a wavefront
-// over the lanes and banks left over completes it to a maximal matching, so a
-// lane and a bank that could be paired are never both left idle. Only the
-// first round moves the pointers, so lanes that wait for one bank alone are
-// granted it in turn. An enqueue pulse already requests in the cycle it
-// arrives.
+// places of each slice's input FIFO. Every cycle up to four rounds of request,
+// grant and accept run with round-robin pointers on both sides, and every
+// accepted grant moves both pointers, so each grant a bank gives follows its
+// last one. An enqueue pulse already requests in the cycle it arrives.
 module cqd_alloc
   import cqd_pkg::*;
 (
@@ -35,30 +32,31 @@ module cqd_alloc
 
   logic [LANES-1:0][BANKS-1:0]              arrival;
   logic [LANES-1:0][BANKS-1:0]              request;
-  logic [BANKS-1:0][LANES-1:0]              offered;
-  logic [BANKS-1:0][LANES-1:0]              granted;
-  logic [LANES-1:0][BANKS-1:0]              received;
-  logic [LANES-1:0][BANKS-1:0]              accepted;
-  logic [LANES-1:0]                         lane_matched;
-  logic [BANKS-1:0]                         bank_matched;
-  logic [LANES-1:0][BANKS-1:0]              filled;
+  logic [BANKS-1:0][LANES-1:0][LANES-1:0]   lane_ahead;
+  logic [LANES-1:0][BANKS-1:0][BANKS-1:0]   bank_ahead;
   logic [LANES-1:0][BANKS-1:0]              match;
   logic [BANKS-1:0]                         bank_taken;
 
-  // Round-robin pick: the first set bit at or after the pointer
-  function automatic logic [3:0] round_robin(input logic [3:0] candidates, input logic [1:0] pointer);
-    logic [3:0] pick;
-    logic [1:0] index;
-    pick = '0;
-    for (int step = 3; step >= 0; step--) begin
-      index = pointer + 2'(step);
-      if (candidates[index]) begin
-        pick = '0;
-        pick[index] = 1'b1;
+  // priority from the pointers
+  // Entry [x][y][z] is set when z comes before y in x's order, which starts
+  // at x's pointer. It comes from registers alone, so the rounds below see
+  // each pick as one AND-OR.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          lane_ahead[bank][lane][other] = LANE_W'(other - bank_pointer[bank]) < LANE_W'(lane - bank_pointer[bank]);
+        end
       end
     end
-    return pick;
-  endfunction
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int other = 0; other < BANKS; other++) begin
+          bank_ahead[lane][bank][other] = BANK_W'(other - lane_pointer[lane]) < BANK_W'(bank - lane_pointer[lane]);
+        end
+      end
+    end
+  end
 
   // requests
   always_comb begin
@@ -66,52 +64,59 @@ module cqd_alloc
       for (int bank = 0; bank < BANKS; bank++) begin
         arrival[lane][bank] = enq_valid[lane] && enq_bank[lane] == BANK_W'(bank);
         request[lane][bank] = (queue_waiting[lane][bank] || arrival[lane][bank]) && credit_left[bank];
-        offered[bank][lane] = request[lane][bank];
       end
     end
   end
 
-  // grant and accept
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      granted[bank] = round_robin(offered[bank], bank_pointer[bank]);
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        received[lane][bank] = granted[bank][lane];
-      end
-      accepted[lane] = round_robin(received[lane], lane_pointer[lane]);
-      lane_matched[lane] = |accepted[lane];
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_matched[bank] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        bank_matched[bank] = bank_matched[bank] || accepted[lane][bank];
-      end
-    end
-  end
-
-  // wavefront over the rest
-  // Cells of one diagonal share no lane and no bank, so they decide side by
-  // side, and four diagonals leave no open lane and open bank with a request
-  // between them.
+  // rounds of request, grant and accept
+  // Each open bank grants the first open requesting lane in its order, and
+  // each lane accepts the first granting bank in its own. A round that leaves
+  // an open lane with a request to an open bank adds at least one pair, so
+  // after three rounds such a lane and bank are the last ones open, and the
+  // fourth round pairs them without a pick.
   always_comb begin
     logic [LANES-1:0] lane_open;
     logic [BANKS-1:0] bank_open;
-    logic [BANK_W-1:0] bank;
-    lane_open = ~lane_matched;
-    bank_open = ~bank_matched;
-    for (int step = 0; step < LANES; step++) begin
+    logic [BANKS-1:0][LANES-1:0] granted;
+    logic [LANES-1:0][BANKS-1:0] accepted;
+    logic blocked;
+
+    lane_open = '1;
+    bank_open = '1;
+    match = '0;
+    for (int round = 0; round < 3; round++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          blocked = 1'b0;
+          for (int other = 0; other < LANES; other++) begin
+            blocked = blocked || (lane_ahead[bank][lane][other] && request[other][bank] && lane_open[other]);
+          end
+          granted[bank][lane] = request[lane][bank] && lane_open[lane] && bank_open[bank] && !blocked;
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
-        bank = BANK_W'((step + lane) % BANKS);
-        filled[lane][bank] = request[lane][bank] && lane_open[lane] && bank_open[bank];
-        lane_open[lane] = lane_open[lane] && !filled[lane][bank];
-        bank_open[bank] = bank_open[bank] && !filled[lane][bank];
+        for (int bank = 0; bank < BANKS; bank++) begin
+          blocked = 1'b0;
+          for (int other = 0; other < BANKS; other++) begin
+            blocked = blocked || (bank_ahead[lane][bank][other] && granted[other][lane]);
+          end
+          accepted[lane][bank] = granted[bank][lane] && !blocked;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          match[lane][bank] = match[lane][bank] || accepted[lane][bank];
+          lane_open[lane] = lane_open[lane] && !accepted[lane][bank];
+          bank_open[bank] = bank_open[bank] && !accepted[lane][bank];
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        match[lane][bank] = match[lane][bank] || (request[lane][bank] && lane_open[lane] && bank_open[bank]);
       end
     end
   end
-
-  assign match = accepted | filled;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -123,8 +128,8 @@ module cqd_alloc
   end
 
   // pointers
-  // A bank's pointer moves past the lane that accepted it, and a lane's past
-  // the bank it accepted. Grants of the wavefront leave them where they are.
+  // A bank's pointer moves past the lane it was paired with, and a lane's past
+  // the bank, in whichever round the pair was made.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_pointer <= '0;
@@ -132,7 +137,7 @@ module cqd_alloc
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
-          if (accepted[lane][bank]) begin
+          if (match[lane][bank]) begin
             bank_pointer[bank] <= LANE_W'(lane + 1);
             lane_pointer[lane] <= BANK_W'(bank + 1);
           end
