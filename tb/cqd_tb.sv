@@ -2969,17 +2969,22 @@ module cqd_tb;
       open_lanes();
     endtask
 
-    // Checks the order in which one bank wrote the records of lanes that all waited on it.
-    // Round robin gives every waiting lane one turn between two turns of another.
-    function automatic void check_turns(int bank, bit [LANES-1:0] waiting, int turns[$]);
+    // Checks the order in which one bank wrote the records of the lanes in `waiting`, which
+    // offered to it alone in every cycle. Round robin gives every waiting lane one turn between
+    // two turns of another. Lanes in `beside` sent to every bank, and their turns on this bank
+    // are left out of the order.
+    function automatic void check_turns(string test, int bank, bit [LANES-1:0] waiting,
+                                        bit [LANES-1:0] beside, int window, int turns[$],
+                                        output int spread, output int worst_wait);
       int count[LANES];
       int since[LANES][LANES];
       bit granted[LANES];
       int most;
       int least;
-      int worst_wait;
+      int shared;
       int wrong;
       string name;
+      string others;
       string counts;
 
       for (int lane = 0; lane < LANES; lane++) begin
@@ -2994,6 +2999,8 @@ module cqd_tb;
         int lane;
         lane = turns[i];
         count[lane]++;
+        if (beside[lane])
+          continue;
         if (!waiting[lane]) begin
           fail($sformatf("bank %0d wrote a record of lane %0d, which offered nothing", bank, lane));
           continue;
@@ -3021,29 +3028,35 @@ module cqd_tb;
 
       // shares over the window
       name = "";
+      others = "";
       counts = "";
       most = 0;
       least = turns.size();
-      for (int lane = 0; lane < LANES; lane++)
+      shared = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (beside[lane])
+          others = {others, $sformatf("%0d", lane)};
         if (waiting[lane]) begin
           name = {name, $sformatf("%0d", lane)};
           counts = {counts, $sformatf(" %0d", count[lane])};
+          shared += count[lane];
           if (count[lane] > most)
             most = count[lane];
           if (count[lane] < least)
             least = count[lane];
         end
-      $display("fairness lanes %s on bank %0d: records%s, worst wait %0d", name, bank, counts, worst_wait);
-      if (most - least > fairness_spread)
-        fairness_spread = most - least;
-      if (worst_wait > fairness_wait)
-        fairness_wait = worst_wait;
-      if (turns.size() < FAIRNESS_WINDOW / 2)
-        fail($sformatf("bank %0d wrote only %0d records in %0d cycles for lanes %s",
-                       bank, turns.size(), FAIRNESS_WINDOW, name));
-      if (most - least > 1)
-        fail($sformatf("bank %0d shared %0d grants unevenly among waiting lanes %s:%s",
-                       bank, turns.size(), name, counts));
+      end
+      if (others != "")
+        others = {" beside ", others};
+      spread = most - least;
+      $display("%s lanes %s on bank %0d%s: records%s, worst wait %0d", test, name, bank, others,
+               counts, worst_wait);
+      if (turns.size() < window / 2)
+        fail($sformatf("bank %0d wrote only %0d records in %0d cycles for lanes %s%s",
+                       bank, turns.size(), window, name, others));
+      if (spread > 1)
+        fail($sformatf("bank %0d shared %0d grants unevenly among waiting lanes %s%s:%s",
+                       bank, shared, name, others, counts));
     endfunction
 
     task automatic test_fairness();
@@ -3059,6 +3072,8 @@ module cqd_tb;
         bit [LANES-1:0] waiting;
         int bank;
         int turns[$];
+        int spread;
+        int worst_wait;
         waiting = LANES'(lanes);
         if ($countones(waiting) < 2)
           continue;
@@ -3078,13 +3093,88 @@ module cqd_tb;
         repeat (FAIRNESS_WINDOW) @(negedge clk);
         board.lane_log = 1'b0;
         turns = board.written_lanes[bank];
-        check_turns(bank, waiting, turns);
+        check_turns("fairness", bank, waiting, '0, FAIRNESS_WINDOW, turns, spread, worst_wait);
+        if (spread > fairness_spread)
+          fairness_spread = spread;
+        if (worst_wait > fairness_wait)
+          fairness_wait = worst_wait;
         drain();
       end
       $display("FIGURE fairness_worst_spread %0d", fairness_spread);
       $display("FIGURE fairness_worst_wait %0d", fairness_wait);
       if (board.settled_drops != drops)
         fail($sformatf("%0d completions dropped in the fairness test", board.settled_drops - drops));
+    endtask
+
+    // Stops the traffic and waits until the block has written all it accepted, so that the
+    // next case starts from empty queues. A full drain reads twelve registers over the ring and
+    // takes about as long as a case, so the cross test reads the drop counters once, at its end.
+    task automatic empty_queues();
+      stop_traffic();
+      while (board.outstanding.num() > 0 && cycle - board.last_write_cycle < 300)
+        @(negedge clk);
+    endtask
+
+    // Two or three lanes offer to one bank alone while the others offer to every bank, with
+    // one flow on each of the sixteen rings. Every grant the bank gives, including those that
+    // complete the matching, must keep the round among the lanes that wait on it alone.
+    // No doorbells are sent, so a ring gathers at most about 11,000 records over the 40 cases,
+    // well below its first threshold. A longer window must return the slots between cases.
+    task automatic test_fairness_cross();
+      logic [23:0] bank_flows[LANES][BANKS][$];
+      logic [23:0] every_bank[LANES][$];
+      int spread_worst;
+      int wait_worst;
+      longint drops;
+
+      watchdog_cycles = cycle + 150000;
+      drops = board.settled_drops;
+      setup_fairness(bank_flows);
+      for (int lane = 0; lane < LANES; lane++) begin
+        every_bank[lane].delete();
+        for (int bank = 0; bank < BANKS; bank++)
+          for (int k = 0; k < 4; k++)
+            every_bank[lane].push_back(bank_flows[lane][bank][2 * k]);
+      end
+
+      // pairs first, then triples, each on every bank
+      spread_worst = 0;
+      wait_worst = 0;
+      for (int size = 2; size <= 3; size++)
+        for (int lanes = 0; lanes < 1 << LANES; lanes++) begin
+          bit [LANES-1:0] alone;
+          alone = LANES'(lanes);
+          if ($countones(alone) != size)
+            continue;
+          for (int bank = 0; bank < BANKS; bank++) begin
+            int turns[$];
+            int spread;
+            int worst_wait;
+            for (int lane = 0; lane < LANES; lane++)
+              if (alone[lane])
+                traffic[lane].pool = bank_flows[lane][bank];
+              else
+                traffic[lane].pool = every_bank[lane];
+            start_traffic(100, 100, 0);
+            repeat (FAIRNESS_WARMUP) @(negedge clk);
+            board.written_lanes[bank].delete();
+            board.lane_log = 1'b1;
+            repeat (FAIRNESS_WINDOW) @(negedge clk);
+            board.lane_log = 1'b0;
+            turns = board.written_lanes[bank];
+            check_turns("fairness_cross", bank, alone, ~alone, FAIRNESS_WINDOW, turns, spread, worst_wait);
+            if (spread > spread_worst)
+              spread_worst = spread;
+            if (worst_wait > wait_worst)
+              wait_worst = worst_wait;
+            empty_queues();
+          end
+        end
+      drain();
+      $display("FIGURE fairness_cross_worst_spread %0d", spread_worst);
+      $display("FIGURE fairness_cross_worst_wait %0d", wait_worst);
+      if (board.settled_drops != drops)
+        fail($sformatf("%0d completions dropped in the cross fairness test", board.settled_drops - drops));
     endtask
 
     // rate with paired index words ----------------------------------------------------------
@@ -3166,6 +3256,7 @@ module cqd_tb;
         "mixed": test_mixed();
         "sweep": test_sweep();
         "fairness": test_fairness();
+        "fairness_cross": test_fairness_cross();
         "paired_rate": test_paired_rate();
         default: fail($sformatf("unknown test %s", name));
       endcase
