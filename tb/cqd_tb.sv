@@ -3119,7 +3119,7 @@ module cqd_tb;
     // one flow on each of the sixteen rings. Every grant the bank gives, including those that
     // complete the matching, must keep the round among the lanes that wait on it alone.
     // No doorbells are sent, so a ring gathers at most about 11,000 records over the 40 cases,
-    // well below its first threshold. A longer window must return the slots between cases.
+    // well below its first threshold.
     task automatic test_fairness_cross();
       logic [23:0] bank_flows[LANES][BANKS][$];
       logic [23:0] every_bank[LANES][$];
