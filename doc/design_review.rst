@@ -264,10 +264,12 @@ models of ``make model``.
        and 2 waiting on one bank the grants repeated as 0, 1, 2, 0, 0, 2, 2,
        1, and lane 1 got two in eight.
      - medium
-     - Round-robin pointers on both sides, moved only by accepted grants of
-       the first round, and a wavefront over the rest for a maximal
+     - Rounds of request, grant and accept with round-robin pointers on
+       both sides, each moved by a pair made in any round, up to a maximal
        matching (Allocator and crossbar).
-     - ``fairness`` (every subset of two to four lanes on one bank)
+     - ``fairness`` (every subset of two to four lanes on one bank) and
+       ``fairness_cross`` (every pair and triple of lanes on one bank
+       beside lanes that send to every bank)
    * - P12
      - Found by verification against the constraints: the scan pins of the
        ``reg_clk`` chains were budgeted against ``clk``, and the hold cut
@@ -278,6 +280,20 @@ models of ``make model``.
      - Those pins are timed against ``reg_clk`` in every mode, and
        ``scan_en`` against both clocks in shift. The layout repairs them.
      - Sign-off ``slack`` in shift at every level; flat timing in shift
+   * - P13
+     - Found by verification against the interface specification: the
+       allocator of row P11 ran one round with its pointers and completed
+       the matching with a wavefront in a fixed order (bank b tried lanes
+       b, b-1, b-2, b-3). With lanes 2 and 3 waiting on bank 3 alone and
+       lanes 0 and 1 sending to every bank, bank 3 wrote 627 and 1,118
+       records for lanes 2 and 3 in 3,000 cycles, and lane 3 was granted
+       up to five times in a row.
+     - medium
+     - Every round, up to four, picks by the pointers, and every pair moves
+       both (row P11).
+     - ``fairness_cross`` (every pair and triple of lanes on every bank
+       beside lanes that send to every bank; worst spread 115 and wait 5
+       on the RTL before)
    * - F1
      - The plan's pin table put the bank partition's ``rr_in_*`` and scan
        ports on its south edge, 2.16 um from the die edge. The margin there

@@ -458,7 +458,9 @@ Where two requests meet
    * - Retires of one entry from several banks in one cycle
      - All are counted.
    * - Completions from several lanes to one bank in one cycle
-     - One is granted per cycle; the others wait. Grant order is round robin.
+     - One is granted per cycle; the others wait. Grant order is round robin:
+       each bank grants the first waiting lane after the one it granted
+       last, also while other lanes send to several banks.
 
 Resets
 ------

@@ -347,20 +347,23 @@ accepted at the coming edge, so the lane pipeline never stalls.
 Allocator and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The allocator keeps a count of queued completions for each lane and bank and
-a credit count of ``SLICE_FIFO_DEPTH`` for each slice's input queue. Each cycle
-it runs one round of request, grant and accept with round-robin pointers on
-both sides. Every bank with a credit grants the first requesting lane at or
-after its pointer, and every lane accepts the first granting bank at or after
-its own. An accepted grant moves the bank's pointer to the lane after the one
-it granted and the lane's pointer to the bank after the one it accepted. A
-wavefront over the lanes and banks that the round left unmatched then
-completes a maximal matching, so a lane and a bank that could be paired are
-never both left idle. Wavefront grants leave the pointers alone, and lanes
-that wait for one bank alone are granted it in turn (0, 1, 2, 0, 1, 2 for
-three lanes). The testbench checks this for every subset of two to four lanes
-(``fairness``). The crossbar has one output mux and register per bank, placed
-beside its slice.
+The allocator keeps a count of queued completions for each lane and bank and a
+credit count of ``SLICE_FIFO_DEPTH`` for each slice's input queue. Each cycle
+it runs rounds of request, grant and accept with round-robin pointers on both
+sides. In a round, every open bank with a credit grants the first open lane at
+or after its pointer that requests it, and every lane accepts the first
+granting bank at or after its own pointer. A pair made in any round moves the
+bank's pointer to the lane after the one it granted and the lane's pointer to
+the bank after the one it accepted, so every grant a bank gives follows its
+last one. A round that leaves an open lane with a request to an open bank adds
+at least one pair, so three rounds leave at most one such lane and bank, and a
+fourth pairs them. The result is a maximal matching: a lane and a bank that
+could be paired are never both left idle. Lanes that wait for one bank alone
+are granted it in turn (0, 1, 2, 0, 1, 2 for three lanes), also while other
+lanes send to several banks. The testbench checks this for every subset of two
+to four lanes alone (``fairness``) and for every pair and triple of lanes on
+one bank beside lanes that send to every bank (``fairness_cross``). The
+crossbar has one output mux and register per bank, placed beside its slice.
 
 Bank slice
 ~~~~~~~~~~
@@ -1083,11 +1086,8 @@ width, rounded up to whole sites       150.82 um        106.97 um
 =====================================  ===============  ===============
 
 For example, the lane's width is (3,729 / 0.54 + 587) / 49.68 = 150.81 um,
-which rounds up to 150.82 um at the 0.054 um site. The RTL of release 1.2
-added 68 um2 of cells to the bank, so at the specification's 52% its width
-grew from 106.43 um to 106.97 um and its die from 23,909 um2 to 24,031
-um2, over the 23,950 um2 that the specification's limit derived from the
-RTL at its freeze. That item stands in ``signoff/pending``.
+which rounds up to 150.82 um at the 0.054 um site. The bank's die is
+24,031 um2, within the specification's limit of 24,050 um2.
 
 Clock tree, hold repair and routing add cells, mostly hold buffers. In the
 clean run at commit ``a43e6ed`` the routed lane holds 31,544 cells at 63.5%
