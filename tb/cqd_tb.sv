@@ -17,6 +17,7 @@ module cqd_tb;
   localparam int FAIRNESS_WARMUP = 400;
   localparam int FAIRNESS_WINDOW = 600;
   localparam int PAIRED_DRAWS = 3;
+  localparam int GRANT_ORDER_SETS = 48;
 
   // run options
   string test_name = "workload";
@@ -3177,6 +3178,76 @@ module cqd_tb;
         fail($sformatf("%0d completions dropped in the cross fairness test", board.settled_drops - drops));
     endtask
 
+    // grant order after a rest ---------------------------------------------------------------
+
+    task automatic wait_writes(int bank, int count, string what);
+      longint start;
+      start = cycle;
+      while (board.written_lanes[bank].size() < count && cycle - start < 200)
+        @(negedge clk);
+      if (board.written_lanes[bank].size() < count)
+        fail($sformatf("bank %0d wrote %0d of %0d records within 200 cycles (%s)",
+                       bank, board.written_lanes[bank].size(), count, what));
+    endtask
+
+    // Each bank in turn takes sets of one to four lanes, one completion from each lane of a
+    // set in one cycle, with a rest between sets. The lane pipelines have the same length, so
+    // a set requests the bank in one cycle and must be written in turn from the lane after
+    // the last one written, however long the bank was idle. The first set after the reset
+    // starts from lane 0.
+    task automatic test_grant_order();
+      logic [23:0] bank_flows[LANES][BANKS][$];
+      int cases;
+      int wrong;
+      longint drops;
+
+      watchdog_cycles = cycle + 60000;
+      drops = board.settled_drops;
+      setup_fairness(bank_flows);
+      board.lane_log = 1'b1;
+      cases = 0;
+      wrong = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int last;
+        last = LANES - 1;
+        board.written_lanes[bank].delete();
+        for (int i = 0; i < GRANT_ORDER_SETS; i++) begin
+          bit [LANES-1:0] set;
+          int expected[$];
+          int turns[$];
+          longint target;
+          set = LANES'(1 + random_below((1 << LANES) - 1));
+          target = cycle + 2;
+          for (int step = 1; step <= LANES; step++) begin
+            int lane;
+            lane = (last + step) % LANES;
+            if (set[lane]) begin
+              script(lane, bank_flows[lane][bank][random_below(16)], 1, target);
+              expected.push_back(lane);
+            end
+          end
+          wait_writes(bank, expected.size(), $sformatf("lanes %b after lane %0d", set, last));
+          turns = board.written_lanes[bank];
+          board.written_lanes[bank].delete();
+          if (turns != expected) begin
+            if (wrong < 8)
+              fail($sformatf("bank %0d wrote lanes %p after lane %0d and a rest, expected %p",
+                             bank, turns, last, expected));
+            wrong++;
+          end
+          if (turns.size() > 0)
+            last = turns[$];
+          cases++;
+          repeat (random_below(8)) @(negedge clk);
+        end
+      end
+      board.lane_log = 1'b0;
+      drain();
+      $display("grant_order: %0d sets, %0d out of order", cases, wrong);
+      if (board.settled_drops != drops)
+        fail($sformatf("%0d completions dropped in the grant order test", board.settled_drops - drops));
+    endtask
+
     // rate with paired index words ----------------------------------------------------------
 
     // Rings 0 to 31 are indices 0 to 7 of every bank, so each bank's traffic falls on four
@@ -3258,6 +3329,7 @@ module cqd_tb;
         "fairness": test_fairness();
         "fairness_cross": test_fairness_cross();
         "paired_rate": test_paired_rate();
+        "grant_order": test_grant_order();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
