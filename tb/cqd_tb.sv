@@ -18,6 +18,7 @@ module cqd_tb;
   localparam int FAIRNESS_WINDOW = 600;
   localparam int PAIRED_DRAWS = 3;
   localparam int GRANT_ORDER_SETS = 48;
+  localparam int STRESS_CYCLES = 20000;
 
   // run options
   string test_name = "workload";
@@ -3248,6 +3249,60 @@ module cqd_tb;
         fail($sformatf("%0d completions dropped in the grant order test", board.settled_drops - drops));
     endtask
 
+    // allocator under load ----------------------------------------------------------------------
+
+    // Every lane offers in every cycle, to a few banks that change every 10 to 60 cycles, and
+    // some phases send most lanes to one bank. Lanes then hold completions for several banks
+    // at once, which is when the allocator needs its later rounds. The scoreboard checks every
+    // record, so a bank paired twice in one cycle shows as a lost or corrupted write.
+    task automatic test_alloc_stress();
+      logic [23:0] bank_flows[LANES][BANKS][$];
+      int cycles;
+      int phases;
+      longint start;
+      longint written;
+      longint drops;
+
+      if (!$value$plusargs("stress_cycles=%d", cycles))
+        cycles = STRESS_CYCLES;
+      watchdog_cycles = cycle + 3 * longint'(cycles) + 40000;
+      drops = board.settled_drops;
+      setup_fairness(bank_flows);
+      written = board.written_count;
+      start = cycle;
+      phases = 0;
+
+      // The sixteen rings hold about 150,000 cycles of this traffic, so a longer run has the
+      // host return slots with a doorbell every 64 writes.
+      start_traffic(100, 100, cycles > 100000 ? 64 : 0);
+      while (cycle - start < cycles) begin
+        int crowded;
+        crowded = random_below(2) == 0 ? int'(random_below(BANKS)) : -1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          bit [BANKS-1:0] banks;
+          banks = '0;
+          for (int count = 1 + random_below(BANKS); count > 0; count--)
+            banks[random_below(BANKS)] = 1'b1;
+          if (crowded >= 0 && random_below(4) != 0)
+            banks[crowded] = 1'b1;
+          traffic[lane].pool.delete();
+          for (int bank = 0; bank < BANKS; bank++)
+            if (banks[bank])
+              for (int k = 0; k < bank_flows[lane][bank].size(); k++)
+                traffic[lane].pool.push_back(bank_flows[lane][bank][k]);
+        end
+        phases++;
+        repeat (10 + random_below(51)) @(negedge clk);
+      end
+      drain();
+      $display("FIGURE alloc_stress_records %0d", board.written_count - written);
+      $display("FIGURE alloc_stress_completions_per_cycle %0.3f",
+               real'(board.written_count - written) / real'(cycles));
+      $display("alloc_stress: %0d phases over %0d cycles", phases, cycles);
+      if (board.settled_drops != drops)
+        fail($sformatf("%0d completions dropped in the allocator stress test", board.settled_drops - drops));
+    endtask
+
     // rate with paired index words ----------------------------------------------------------
 
     // Rings 0 to 31 are indices 0 to 7 of every bank, so each bank's traffic falls on four
@@ -3330,6 +3385,7 @@ module cqd_tb;
         "fairness_cross": test_fairness_cross();
         "paired_rate": test_paired_rate();
         "grant_order": test_grant_order();
+        "alloc_stress": test_alloc_stress();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
