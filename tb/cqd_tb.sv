@@ -3296,9 +3296,8 @@ module cqd_tb;
       end
       drain();
       $display("FIGURE alloc_stress_records %0d", board.written_count - written);
-      $display("FIGURE alloc_stress_completions_per_cycle %0.3f",
-               real'(board.written_count - written) / real'(cycles));
-      $display("alloc_stress: %0d phases over %0d cycles", phases, cycles);
+      $display("alloc_stress: %0d phases over %0d cycles, %0.3f records per cycle with the drain",
+               phases, cycles, real'(board.written_count - written) / real'(cycles));
       if (board.settled_drops != drops)
         fail($sformatf("%0d completions dropped in the allocator stress test", board.settled_drops - drops));
     endtask
