@@ -331,22 +331,46 @@ Release 1.2
 -----------
 
 The clean run at commit ``a43e6ed`` (run record Round-robin grants,
-whole-word forwarding and shift hold) wrote the hand-off again, and
-``tests/handoff/run_trial.sh`` ran on it from a bare folder in 4 minutes 22
-seconds::
+whole-word forwarding and shift hold) wrote the hand-off again. The lines
+first recorded here for it do not match that hand-off. Run again on it,
+``tests/handoff/run_trial.sh`` gave::
 
     supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
     chip floorplan: die 520.0 by 400.0 um, block at (80.028, 70.2), 53 ports
-    top cell cqd_top: 317.088 by 228.960 um from (0.000, 0.000), abstract 317.088 by 228.960 um
+    top cell cqd_top: 317.520 by 228.960 um from (0.000, 0.000), abstract 317.520 by 228.960 um
+    pins: 1689 in the abstract with 1769 rectangles, 0 without a pin shape, 0 without a label
     gds check: PASS
-    func   fast       47     271.9 rw3_ready          22.8 rr_in_addr        275.9 rw3_ready          14.8 rr_in_addr     +176.2 rst_n            +11.6 rw3_data
-    func   slow       47      97.7 rw3_ready          62.0 rr_in_addr        110.6 rw3_ready          45.5 rr_in_addr     +294.9 rst_n            +25.3 rw0_ready
-    cqd_bank_func_slow: 40 ports, worst setup 55.7 ps (rw_ready), worst hold 73.1 ps (rec_valid)
+    func   fast       47     262.9 rw3_ready          23.2 rr_in_data        267.1 rw3_ready          15.5 rr_in_data     +214.6 rst_n            +12.0 rw2_ready
+    func   slow       47      93.2 rw3_ready          64.7 rr_in_data        107.5 rw3_ready          46.6 rr_in_data     +355.4 rst_n            +27.3 db_ring
+    cqd_bank_func_slow: 40 ports, worst setup 45.0 ps (rw_ready), worst hold 79.3 ps (rec_valid)
     cqd_lane_func_fast: 38 ports, worst setup 123.5 ps (alloc_enq_bank), worst hold 31.2 ps (scan_out)
     port timing: no negative slack
 
-The block's worst setup at its pins is 97.7 ps at the slow corner
-(``rw3_ready``, 99.4 ps at ``rw2_ready`` before) and its thinnest hold
-+14.8 ps in the netlist at ``rr_in_addr`` (15.4 ps at ``rr_in_write``
-before). The bank's worst setup against its budgets is 55.7 ps at the slow
-corner (64.3 ps before).
+The block's worst setup at its pins is 93.2 ps in the chip's view at the
+slow corner (``rw3_ready``) and its thinnest hold +15.5 ps in the netlist
+at ``rr_in_data``. The bank's worst setup against its budgets is 45.0 ps at
+the slow corner.
+
+After the allocator's rounds
+----------------------------
+
+The clean run at commit ``4299eee`` (run record Grants beside traffic to
+several banks), with a new top and the partitions of ``a43e6ed``, wrote
+the hand-off again, and ``tests/handoff/run_trial.sh`` ran on it from a
+bare folder and ended with exit 0::
+
+    supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
+    chip floorplan: die 520.0 by 400.0 um, block at (80.028, 70.2), 53 ports
+    top cell cqd_top: 317.520 by 228.960 um from (0.000, 0.000), abstract 317.520 by 228.960 um
+    pins: 1689 in the abstract with 1769 rectangles, 0 without a pin shape, 0 without a label
+    gds check: PASS
+    func   fast       47     258.8 rw3_ready          29.7 rr_in_data        262.8 rw3_ready          20.3 rr_in_data     +201.5 rst_n            +12.2 rr_out_write
+    func   slow       47      84.6 rw3_ready          74.7 rr_in_addr         97.4 rw3_ready          58.6 rr_in_addr     +336.5 rst_n            +23.2 rr_out_write
+    cqd_bank_func_slow: 40 ports, worst setup 45.0 ps (rw_ready), worst hold 79.3 ps (rec_valid)
+    cqd_lane_func_fast: 38 ports, worst setup 123.5 ps (alloc_enq_bank), worst hold 31.2 ps (scan_out)
+    port timing: no negative slack
+
+The block's worst setup at its pins is 84.6 ps in the chip's view at the
+slow corner (``rw3_ready``, 93.2 ps before) and its thinnest hold +20.3 ps
+in the netlist at ``rr_in_data`` (+15.5 ps before). The partitions' lines
+are those of ``a43e6ed``, whose views did not change.

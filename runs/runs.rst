@@ -605,3 +605,43 @@ figures with it.
      - 0
      - 0 (sign-off)
      - 1,172
+   * - `Grants beside traffic to several banks <cross_grants.rst>`_
+     - dfc87c5
+     - ``cqd_top``
+     - global routes; the router's estimate with coupling
+     - +47.1
+     - 0
+     - +6.1
+     - 0.1% of the die over capacity
+     - not routed
+     - not read
+   * - 
+     - dfc87c5
+     - ``cqd_lane``
+     - GDS of ``a43e6ed`` kept; SIGNOFF PASS, clean run at 4299eee
+     - +74.0 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,384
+   * - 
+     - dfc87c5
+     - ``cqd_bank``
+     - GDS of ``a43e6ed`` kept; SIGNOFF PASS, clean run at 4299eee
+     - +44.4 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 12,423
+   * - 
+     - dfc87c5
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (port buffers, tool row), clean run at 4299eee
+     - +97.4 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,218
