@@ -196,8 +196,8 @@ models of ``make model``.
      - Forwarding whole producer words (row P3) removes the producer half
        of the loss, and only the doorbell hold-back on a shared consumer
        word remains. Rings 0 to 31, two to a word in every bank, now
-       sustain 3.645 completions a cycle in the worst of three draws
-       (sign-off bench, clean run at ``a43e6ed``; 3.27 to 3.30 before).
+       sustain 3.627 completions a cycle in the worst of three draws
+       (sign-off bench, clean run at ``4299eee``; 3.27 to 3.30 before).
      - ``paired_rate`` (rings 0 to 31, seeds 1 to 3, fails under 3.5);
        ``workload`` (32 rings a bank)
    * - P6

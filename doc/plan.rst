@@ -362,8 +362,13 @@ could be paired are never both left idle. Lanes that wait for one bank alone
 are granted it in turn (0, 1, 2, 0, 1, 2 for three lanes), also while other
 lanes send to several banks. The testbench checks this for every subset of two
 to four lanes alone (``fairness``) and for every pair and triple of lanes on
-one bank beside lanes that send to every bank (``fairness_cross``). The
-crossbar has one output mux and register per bank, placed beside its slice.
+one bank beside lanes that send to every bank (``fairness_cross``), and
+``grant_order`` offers sets of lanes to a bank after it was idle, which must
+be written in turn from the lane after the last one. In the sign-off bench
+of the clean run at commit ``4299eee`` the worst share spread was 0 for
+lanes alone and 1 beside lanes on every bank, and no lane waited more than
+one grant of each other lane. The crossbar has one output mux and register
+per bank, placed beside its slice.
 
 Bank slice
 ~~~~~~~~~~
@@ -471,8 +476,9 @@ retries, so they keep at least 29 slots in 32. A record also waits a cycle
 whenever a doorbell writes its consumer word. Rings that share index words
 lose nothing else, because producer words are forwarded whole (Bank slice):
 with the flows on rings 0 to 31, two rings to a word in every bank, the
-worst of three draws sustains 3.645 completions per cycle (``paired_rate``
-in the sign-off bench of the clean run at commit ``a43e6ed``). Under a doorbell every cycle
+worst of three draws sustains 3.627 completions per cycle (``paired_rate``
+in the sign-off bench of the clean run at commit ``4299eee``; 3.655 on
+average over 20 seeds). Under a doorbell every cycle
 levels reach the lanes late, but none is lost, because a pending bit stays set
 until its recompute has issued.
 
