@@ -208,9 +208,11 @@ package cqd_ref_pkg;
     int recent_rings[$];
     longint last_write_cycle = 0;
 
-    // lane of each ring write, in port order, while lane_log is set
+    // lane of each ring write and the cycle it was offered to the host, in port order, while
+    // lane_log is set
     bit lane_log = 1'b0;
     int written_lanes[BANKS][$];
+    longint written_cycles[BANKS][$];
 
     // producer index written behind completions that are still on their way to the host
     int jump_ring = -1;
@@ -312,8 +314,10 @@ package cqd_ref_pkg;
       end
       item = outstanding[number];
       outstanding.delete(number);
-      if (lane_log)
+      if (lane_log) begin
         written_lanes[bank].push_back(item.lane);
+        written_cycles[bank].push_back(valid_since);
+      end
       if (data !== item.data)
         fail($sformatf("bank %0d wrote data %h for completion %0d, expected %h",
                        bank, data, number, item.data));
@@ -363,6 +367,11 @@ package cqd_ref_pkg;
       recent_rings.push_back(ring);
       if (recent_rings.size() > 64)
         void'(recent_rings.pop_front());
+    endfunction
+
+    function automatic void clear_log(int bank);
+      written_lanes[bank].delete();
+      written_cycles[bank].delete();
     endfunction
 
     function automatic void producer_jump(int ring, longint after, logic [15:0] value);

@@ -19,6 +19,17 @@ module cqd_tb;
   localparam int PAIRED_DRAWS = 3;
   localparam int GRANT_ORDER_SETS = 48;
   localparam int STRESS_CYCLES = 20000;
+  localparam int STARVE_BACKLOG = 80;
+  localparam int STARVE_STEADY = 40;
+  localparam int STARVE_OFFSETS = 8;
+  localparam int STARVE_TIMEOUT = 2000;
+
+  // A completion that waits for a bank sees at most ALLOC_WAIT_GRANTS grants of that bank
+  // to other lanes, so with the host ready it is written within IDLE_LATENCY plus that many
+  // cycles. IDLE_LATENCY is the pipeline's count with empty queues (the specification,
+  // Latency), not the limit of 16.
+  localparam int IDLE_LATENCY = 13;
+  localparam int ALLOC_WAIT_GRANTS = 6;
 
   // run options
   string test_name = "workload";
@@ -2944,11 +2955,13 @@ module cqd_tb;
     // Four rings in every bank and 32 entries on every lane, eight to each bank with two
     // flows each. A lane's pool then decides which bank it waits on. The rings sit at even
     // indices, so that no two share an index word and the order seen is the allocator's alone.
+    // A test that needs fewer flows can ask for four entries to each bank, which still puts
+    // one entry of every lane on each ring and halves the table writes.
     function automatic int fairness_ring(int bank, int k);
       return BANKS * 2 * (k % 4) + bank;
     endfunction
 
-    task automatic setup_fairness(output logic [23:0] bank_flows[LANES][BANKS][$]);
+    task automatic setup_fairness(output logic [23:0] bank_flows[LANES][BANKS][$], input int entries = 8);
       clear_plan();
       for (int k = 0; k < 4; k++)
         for (int bank = 0; bank < BANKS; bank++)
@@ -2957,7 +2970,7 @@ module cqd_tb;
       for (int lane = 0; lane < LANES; lane++)
         for (int bank = 0; bank < BANKS; bank++) begin
           bank_flows[lane][bank].delete();
-          for (int k = 0; k < 8; k++) begin
+          for (int k = 0; k < entries; k++) begin
             logic [23:0] flow;
             int entry;
             flow = fresh_flow(lane);
@@ -3090,7 +3103,7 @@ module cqd_tb;
         end
         start_traffic(100, 100, 0);
         repeat (FAIRNESS_WARMUP) @(negedge clk);
-        board.written_lanes[bank].delete();
+        board.clear_log(bank);
         board.lane_log = 1'b1;
         repeat (FAIRNESS_WINDOW) @(negedge clk);
         board.lane_log = 1'b0;
@@ -3159,7 +3172,7 @@ module cqd_tb;
                 traffic[lane].pool = every_bank[lane];
             start_traffic(100, 100, 0);
             repeat (FAIRNESS_WARMUP) @(negedge clk);
-            board.written_lanes[bank].delete();
+            board.clear_log(bank);
             board.lane_log = 1'b1;
             repeat (FAIRNESS_WINDOW) @(negedge clk);
             board.lane_log = 1'b0;
@@ -3211,7 +3224,7 @@ module cqd_tb;
       for (int bank = 0; bank < BANKS; bank++) begin
         int last;
         last = LANES - 1;
-        board.written_lanes[bank].delete();
+        board.clear_log(bank);
         for (int i = 0; i < GRANT_ORDER_SETS; i++) begin
           bit [LANES-1:0] set;
           int expected[$];
@@ -3229,7 +3242,7 @@ module cqd_tb;
           end
           wait_writes(bank, expected.size(), $sformatf("lanes %b after lane %0d", set, last));
           turns = board.written_lanes[bank];
-          board.written_lanes[bank].delete();
+          board.clear_log(bank);
           if (turns != expected) begin
             if (wrong < 8)
               fail($sformatf("bank %0d wrote lanes %p after lane %0d and a rest, expected %p",
@@ -3300,6 +3313,154 @@ module cqd_tb;
                phases, cycles, real'(board.written_count - written) / real'(cycles));
       if (board.settled_drops != drops)
         fail($sformatf("%0d completions dropped in the allocator stress test", board.settled_drops - drops));
+    endtask
+
+    // starved lane ---------------------------------------------------------------------------
+
+    function automatic completion find_outstanding(int lane, logic [23:0] flow);
+      foreach (board.outstanding[number])
+        if (board.outstanding[number].lane == lane && board.outstanding[number].flow == flow)
+          return board.outstanding[number];
+      return null;
+    endfunction
+
+    // Two lanes offer to one bank alone in every cycle, a third sends to two or three other
+    // banks and the fourth is idle. The third lane's hosts hold their writes at first, so that
+    // it keeps completions for all of its banks once they are ready again. A fixed number of
+    // cycles after that (the offset) it offers a single completion to the crowded bank, which
+    // must be written within the bound. The allocator's pointers can run in a loop of a few
+    // cycles here, and whether that completion is granted then depends on the cycle it
+    // arrives in, so each case is swept over consecutive offsets. The lane roles rotate with
+    // the bank and the number of other banks. No doorbells are sent. Even if every case timed
+    // out, a ring would gather fewer than 20,000 records, below its first threshold.
+    task automatic test_starve_cross();
+      logic [23:0] bank_flows[LANES][BANKS][$];
+      int worst_latency;
+      int worst_others;
+      int cases;
+      int late;
+      longint drops;
+
+      watchdog_cycles = cycle + 2 * BANKS * STARVE_OFFSETS *
+                        (STARVE_BACKLOG + STARVE_STEADY + STARVE_OFFSETS + STARVE_TIMEOUT + 400) + 40000;
+      drops = board.settled_drops;
+      setup_fairness(bank_flows, 4);
+      board.lane_log = 1'b1;
+      worst_latency = 0;
+      worst_others = 0;
+      cases = 0;
+      late = 0;
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int count = 2; count <= 3; count++) begin
+          int role;
+          int wide;
+          int idle;
+          bit [BANKS-1:0] banks;
+          int alone[$];
+
+          // lane roles and the wide lane's banks
+          role = 2 * bank + count - 2;
+          wide = (role + 1) % LANES;
+          idle = (wide + 1 + (role + 1) % 3) % LANES;
+          alone.delete();
+          for (int lane = 0; lane < LANES; lane++)
+            if (lane != wide && lane != idle)
+              alone.push_back(lane);
+          banks = ~(BANKS'(1) << bank);
+          if (count == 2)
+            banks[(bank + 1 + (bank + 1) % 3) % BANKS] = 1'b0;
+
+          for (int offset = STARVE_STEADY; offset < STARVE_STEADY + STARVE_OFFSETS; offset++) begin
+            completion item;
+            logic [23:0] flow;
+            longint start;
+            int position;
+            int latency;
+            int others;
+            bit in_time;
+            string name;
+
+            name = $sformatf("bank %0d, lanes %0d and %0d alone, lane %0d on %0d other banks, offset %0d",
+                             bank, alone[0], alone[1], wide, count, offset);
+            for (int lane = 0; lane < LANES; lane++) begin
+              traffic[lane].pool.delete();
+              if (lane == wide) begin
+                for (int other = 0; other < BANKS; other++)
+                  if (banks[other])
+                    for (int k = 0; k < bank_flows[lane][other].size(); k++)
+                      traffic[lane].pool.push_back(bank_flows[lane][other][k]);
+              end else if (lane != idle) begin
+                traffic[lane].pool = bank_flows[lane][bank];
+              end
+            end
+
+            // backlog on the wide lane, then every host ready
+            start_traffic(100, 100, 0);
+            foreach (sink[other])
+              sink[other].hold = banks[other];
+            repeat (STARVE_BACKLOG) @(negedge clk);
+            foreach (sink[other])
+              sink[other].hold = 1'b0;
+            repeat (offset) @(negedge clk);
+
+            // the one completion to the crowded bank
+            for (int other = 0; other < BANKS; other++)
+              board.clear_log(other);
+            flow = bank_flows[wide][bank][random_below(bank_flows[wide][bank].size())];
+            script(wide, flow, 1);
+            item = null;
+            cases++;
+            start = cycle;
+            while (cycle - start < STARVE_TIMEOUT && (item == null || board.outstanding.exists(item.number))) begin
+              @(negedge clk);
+              if (item == null)
+                item = find_outstanding(wide, flow);
+            end
+            if (item == null) begin
+              fail($sformatf("starve_cross %s: the completion was not accepted within %0d cycles",
+                             name, STARVE_TIMEOUT));
+              empty_queues();
+              continue;
+            end
+            in_time = !board.outstanding.exists(item.number);
+            if (!in_time) begin
+              late++;
+              fail($sformatf("starve_cross %s: the completion was not written within %0d cycles",
+                             name, STARVE_TIMEOUT));
+            end
+            empty_queues();
+
+            // latency and the other lanes' records written meanwhile
+            position = -1;
+            for (int i = 0; i < board.written_lanes[bank].size(); i++)
+              if (position < 0 && board.written_lanes[bank][i] == wide)
+                position = i;
+            if (position < 0) begin
+              fail($sformatf("starve_cross %s: the completion was never written", name));
+              continue;
+            end
+            latency = int'(board.written_cycles[bank][position] - item.accepted);
+            others = 0;
+            for (int i = 0; i < position; i++)
+              if (board.written_cycles[bank][i] >= item.accepted)
+                others++;
+            $display("starve_cross %s: %0d cycles, %0d records of other lanes", name, latency, others);
+            if (latency > worst_latency)
+              worst_latency = latency;
+            if (others > worst_others)
+              worst_others = others;
+            if (in_time && latency > IDLE_LATENCY + ALLOC_WAIT_GRANTS)
+              fail($sformatf("starve_cross %s: written after %0d cycles, bound %0d", name, latency,
+                             IDLE_LATENCY + ALLOC_WAIT_GRANTS));
+          end
+        end
+      board.lane_log = 1'b0;
+      drain();
+      $display("FIGURE starve_cross_worst_latency %0d", worst_latency);
+      $display("FIGURE starve_cross_worst_others %0d", worst_others);
+      $display("starve_cross: %0d cases, %0d not written within %0d cycles", cases, late, STARVE_TIMEOUT);
+      if (board.settled_drops != drops)
+        fail($sformatf("%0d completions dropped in the starved lane test", board.settled_drops - drops));
     endtask
 
     // rate with paired index words ----------------------------------------------------------
@@ -3385,6 +3546,7 @@ module cqd_tb;
         "paired_rate": test_paired_rate();
         "grant_order": test_grant_order();
         "alloc_stress": test_alloc_stress();
+        "starve_cross": test_starve_cross();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
