@@ -71,7 +71,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,fairness,fairness_cross",
+      "+test=latency,fairness,fairness_cross,starve_cross",
       "+test=move",
       "+test=full",
       "+test=backpressure",
