@@ -1,9 +1,11 @@
 // Allocator between the lanes' per-bank queues and the bank slices.
 // We count the completions that each lane holds for each bank and the free
 // places of each slice's input FIFO. Every cycle up to four rounds of request,
-// grant and accept run with round-robin pointers on both sides, and every
-// accepted grant moves both pointers, so each grant a bank gives follows its
-// last one. An enqueue pulse already requests in the cycle it arrives.
+// grant and accept run with round-robin pointers on both sides. A lane that a
+// bank passes over because another bank took it is owed a grant there. Owed
+// pairs go first on both sides, oldest first, and an owed grant leaves the
+// bank's pointer alone, so no lane loses its turn. An enqueue pulse already
+// requests in the cycle it arrives.
 module cqd_alloc
   import cqd_pkg::*;
 (
@@ -29,30 +31,39 @@ module cqd_alloc
   logic [BANKS-1:0]                         credit_left;
   logic [BANKS-1:0][LANE_W-1:0]             bank_pointer;
   logic [LANES-1:0][BANK_W-1:0]             lane_pointer;
+  logic [BANKS-1:0][LANES-1:0]              owed;
+  logic [BANKS-1:0][LANES-1:0][LANES-1:0]   bank_newer;
+  logic [LANES-1:0][BANKS-1:0][BANKS-1:0]   lane_newer;
 
   logic [LANES-1:0][BANKS-1:0]              arrival;
   logic [LANES-1:0][BANKS-1:0]              request;
+  logic [BANKS-1:0][LANES-1:0][LANES-1:0]   pointer_ahead;
   logic [BANKS-1:0][LANES-1:0][LANES-1:0]   lane_ahead;
   logic [LANES-1:0][BANKS-1:0][BANKS-1:0]   bank_ahead;
   logic [LANES-1:0][BANKS-1:0]              match;
   logic [BANKS-1:0]                         bank_taken;
+  logic [BANKS-1:0][LANES-1:0]              passed;
 
-  // priority from the pointers
-  // Entry [x][y][z] is set when z comes before y in x's order, which starts
-  // at x's pointer. It comes from registers alone, so the rounds below see
-  // each pick as one AND-OR.
+  // priority
+  // Entry [x][y][z] is set when z comes before y in x's order. Owed pairs come
+  // first, the oldest debt ahead, and the rest follow x's pointer. All of it
+  // comes from registers, so the rounds below see each pick as one AND-OR.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int other = 0; other < LANES; other++) begin
-          lane_ahead[bank][lane][other] = LANE_W'(other - bank_pointer[bank]) < LANE_W'(lane - bank_pointer[bank]);
+          pointer_ahead[bank][lane][other] = LANE_W'(other - bank_pointer[bank]) < LANE_W'(lane - bank_pointer[bank]);
+          lane_ahead[bank][lane][other] = owed[bank][other] && (!owed[bank][lane] || bank_newer[bank][lane][other])
+                                          || !owed[bank][other] && !owed[bank][lane] && pointer_ahead[bank][lane][other];
         end
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int other = 0; other < BANKS; other++) begin
-          bank_ahead[lane][bank][other] = BANK_W'(other - lane_pointer[lane]) < BANK_W'(bank - lane_pointer[lane]);
+          bank_ahead[lane][bank][other] = owed[other][lane] && (!owed[bank][lane] || lane_newer[lane][bank][other])
+                                          || !owed[other][lane] && !owed[bank][lane]
+                                             && BANK_W'(other - lane_pointer[lane]) < BANK_W'(bank - lane_pointer[lane]);
         end
       end
     end
@@ -127,19 +138,73 @@ module cqd_alloc
     end
   end
 
-  // pointers
-  // A bank's pointer moves past the lane it was paired with, and a lane's past
-  // the bank, in whichever round the pair was made.
+  // debts
+  // A bank that pairs with a lane it does not owe has passed over every lane
+  // ahead of it in pointer order that still requests it. Such a lane was taken
+  // by another bank in an earlier round, so it is owed a grant here.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int other = 0; other < LANES; other++) begin
+        passed[bank][other] = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          passed[bank][other] = passed[bank][other]
+                                || match[lane][bank] && !owed[bank][lane] && pointer_ahead[bank][lane][other];
+        end
+        passed[bank][other] = passed[bank][other] && request[other][bank] && !owed[bank][other];
+      end
+    end
+  end
+
+  // pointers and debts
+  // A lane's pointer moves past the bank it accepted. A bank's pointer moves
+  // past the lane it paired with unless it owed that lane, in which case the
+  // debt is cleared. A new debt is newer than every debt already held on the
+  // same bank or lane, and debts made together keep pointer order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_pointer <= '0;
       lane_pointer <= '0;
+      owed <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           if (match[lane][bank]) begin
-            bank_pointer[bank] <= LANE_W'(lane + 1);
             lane_pointer[lane] <= BANK_W'(bank + 1);
+            if (owed[bank][lane]) begin
+              owed[bank][lane] <= 1'b0;
+            end else begin
+              bank_pointer[bank] <= LANE_W'(lane + 1);
+            end
+          end
+          if (passed[bank][lane]) begin
+            owed[bank][lane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          if (passed[bank][lane]) begin
+            bank_newer[bank][lane][other] <= owed[bank][other] || passed[bank][other] && pointer_ahead[bank][lane][other];
+          end else if (passed[bank][other]) begin
+            bank_newer[bank][lane][other] <= 1'b0;
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int other = 0; other < BANKS; other++) begin
+          if (passed[bank][lane]) begin
+            lane_newer[lane][bank][other] <= owed[other][lane]
+                                             || passed[other][lane]
+                                                && BANK_W'(other - lane_pointer[lane]) < BANK_W'(bank - lane_pointer[lane]);
+          end else if (passed[other][lane]) begin
+            lane_newer[lane][bank][other] <= 1'b0;
           end
         end
       end
