@@ -25,11 +25,11 @@ module cqd_tb;
   localparam int STARVE_TIMEOUT = 2000;
 
   // A completion that waits for a bank sees at most ALLOC_WAIT_GRANTS grants of that bank
-  // to other lanes, so with the host ready it is written within IDLE_LATENCY plus that many
-  // cycles. IDLE_LATENCY is the pipeline's count with empty queues (the specification,
-  // Latency), not the limit of 16.
+  // to other lanes (the interface, Where two requests meet), so with the host ready it is
+  // written within IDLE_LATENCY plus that many cycles. IDLE_LATENCY is the pipeline's count
+  // with empty queues (the specification, Latency), not the limit of 16.
   localparam int IDLE_LATENCY = 13;
-  localparam int ALLOC_WAIT_GRANTS = 6;
+  localparam int ALLOC_WAIT_GRANTS = 10;
 
   // run options
   string test_name = "workload";
