@@ -270,6 +270,21 @@ check-facing-ports: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.odb)
 check-facing-ports-fault:
 	$(call check_fault,$(FACING_CHECK) $(FACING_FAULT_CASE),$(FACING_FAULT_LINE))
 
+# The allocator's wait bound, proved for every lane and bank pair on an
+# abstraction of its RTL. A pair takes up to half an hour of one core, so
+# this stays out of the sign-off and CI.
+ALLOC_BOUND := 10
+ALLOC_BOUND_CHECK = python3 scripts/alloc_bound.py --out $(BUILD_DIR)/alloc_bound
+ALLOC_BOUND_FAULT_LINE := FAIL alloc_bound lane1_bank0: at most 3 grants to other lanes, FAIL \(counterexample at step [0-9]+\)
+
+.PHONY: check-alloc-bound check-alloc-bound-fault
+
+check-alloc-bound:
+	$(ALLOC_BOUND_CHECK)/proof --bound $(ALLOC_BOUND) --jobs $(JOBS)
+
+check-alloc-bound-fault:
+	$(call check_fault,$(ALLOC_BOUND_CHECK)/fault --bound 3 --pairs 1:0,$(ALLOC_BOUND_FAULT_LINE))
+
 model:
 	$(MAKE) -C model model
 
