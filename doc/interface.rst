@@ -458,9 +458,16 @@ Where two requests meet
    * - Retires of one entry from several banks in one cycle
      - All are counted.
    * - Completions from several lanes to one bank in one cycle
-     - One is granted per cycle; the others wait. Grant order is round robin:
-       each bank grants the first waiting lane after the one it granted
-       last, also while other lanes send to several banks.
+     - One is granted per cycle; the others wait. Grant order is round
+       robin: each bank grants the first waiting lane after the last one it
+       granted in turn, also while other lanes send to several banks. When
+       the lane whose turn it is takes another bank in that cycle, the bank
+       grants the next waiting lane and owes the lane it passed a grant.
+       Owed lanes are granted first, the oldest debt first, and such a grant
+       leaves the turn where it was. A lane that several banks owe accepts
+       the oldest debt first. A waiting completion sees at most 10 grants of
+       its bank to other lanes before it is granted, whatever the other
+       lanes and the banks' credits do.
 
 Resets
 ------
