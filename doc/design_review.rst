@@ -196,8 +196,8 @@ models of ``make model``.
      - Forwarding whole producer words (row P3) removes the producer half
        of the loss, and only the doorbell hold-back on a shared consumer
        word remains. Rings 0 to 31, two to a word in every bank, now
-       sustain 3.627 completions a cycle in the worst of three draws
-       (sign-off bench, clean run at ``4299eee``; 3.27 to 3.30 before).
+       sustain 3.629 completions a cycle in the worst of three draws
+       (sign-off bench, clean run at ``f9b8733``; 3.27 to 3.30 before).
      - ``paired_rate`` (rings 0 to 31, seeds 1 to 3, fails under 3.5);
        ``workload`` (32 rings a bank)
    * - P6
@@ -265,8 +265,7 @@ models of ``make model``.
        1, and lane 1 got two in eight.
      - medium
      - Rounds of request, grant and accept with round-robin pointers on
-       both sides, each moved by a pair made in any round, up to a maximal
-       matching (Allocator and crossbar).
+       both sides, up to a maximal matching (Allocator and crossbar).
      - ``fairness`` (every subset of two to four lanes on one bank) and
        ``fairness_cross`` (every pair and triple of lanes on one bank
        beside lanes that send to every bank)
@@ -289,11 +288,26 @@ models of ``make model``.
        records for lanes 2 and 3 in 3,000 cycles, and lane 3 was granted
        up to five times in a row.
      - medium
-     - Every round, up to four, picks by the pointers, and every pair moves
-       both (row P11).
+     - Every round, up to four, picks by the pointers and the debts of row
+       P14.
      - ``fairness_cross`` (every pair and triple of lanes on every bank
        beside lanes that send to every bank; worst spread 115 and wait 5
        on the RTL before)
+   * - P14
+     - Found by verification against the interface specification: the
+       allocator of row P13 moved a bank's pointer past a lane that another
+       bank took in an earlier round. With lanes 0 and 2 on bank 0 alone and
+       lane 1 with a backlog for banks 1 and 3, lane 1's completion to bank 0
+       waited up to 1,487 cycles while bank 0 wrote a record of lane 0 or 2
+       in every one of them.
+     - high
+     - A lane passed over in this way is owed a grant. Owed pairs go first
+       at the bank and at the lane, the oldest debt first, and an owed grant
+       leaves the bank's pointer alone (Allocator and crossbar). At most 10
+       grants of other lanes before a waiting lane is granted.
+     - ``starve_cross`` (every bank, two and three other banks, eight
+       offsets; 17 of 64 cases late on the RTL before); ``make
+       check-alloc-bound`` (every lane and bank pair)
    * - F1
      - The plan's pin table put the bank partition's ``rr_in_*`` and scan
        ports on its south edge, 2.16 um from the die edge. The margin there

@@ -349,25 +349,52 @@ Allocator and crossbar
 
 The allocator keeps a count of queued completions for each lane and bank and a
 credit count of ``SLICE_FIFO_DEPTH`` for each slice's input queue. Each cycle
-it runs rounds of request, grant and accept with round-robin pointers on both
-sides. In a round, every open bank with a credit grants the first open lane at
-or after its pointer that requests it, and every lane accepts the first
-granting bank at or after its own pointer. A pair made in any round moves the
-bank's pointer to the lane after the one it granted and the lane's pointer to
-the bank after the one it accepted, so every grant a bank gives follows its
-last one. A round that leaves an open lane with a request to an open bank adds
-at least one pair, so three rounds leave at most one such lane and bank, and a
-fourth pairs them. The result is a maximal matching: a lane and a bank that
-could be paired are never both left idle. Lanes that wait for one bank alone
-are granted it in turn (0, 1, 2, 0, 1, 2 for three lanes), also while other
-lanes send to several banks. The testbench checks this for every subset of two
-to four lanes alone (``fairness``) and for every pair and triple of lanes on
-one bank beside lanes that send to every bank (``fairness_cross``), and
-``grant_order`` offers sets of lanes to a bank after it was idle, which must
-be written in turn from the lane after the last one. In the sign-off bench
-of the clean run at commit ``4299eee`` the worst share spread was 0 for
-lanes alone and 1 beside lanes on every bank, and no lane waited more than
-one grant of each other lane. The crossbar has one output mux and register
+it runs rounds of request, grant and accept. In a round, every open bank with
+a credit grants the first open lane in its order that requests it, and every
+lane accepts the first granting bank in its own order. A round that leaves an
+open lane with a request to an open bank adds at least one pair, so three
+rounds leave at most one such lane and bank, and a fourth pairs them. The
+result is a maximal matching: a lane and a bank that could be paired are never
+both left idle.
+
+Each bank and each lane has a round-robin pointer, and a pair moves the bank's
+pointer to the lane after the one it granted and the lane's pointer to the
+bank after the one it accepted. Lanes that wait for one bank alone are
+therefore granted it in turn (0, 1, 2, 0, 1, 2 for three lanes), also while
+other lanes send to several banks. A lane that sends to several banks needs
+more than the pointers. When the lane at a bank's pointer accepts another
+bank in an earlier round, the bank pairs with a lane after it, and moving
+the pointer past that lane would skip the one whose turn it was, possibly in
+every cycle for as long as the traffic lasts. So a bank owes a grant to
+every requesting lane it passes over in this way (one debt flop for each
+bank and lane). Owed lanes come first in the bank's order, the
+oldest debt first, and a pair with an owed lane clears the debt and leaves
+the pointer where it is. Banks that owe a lane come first in that lane's
+order, again the oldest first, so a lane never turns down an old debt for a
+newer grant. The age of the debts is kept in a 4x4 matrix of flops for each
+bank and each lane. Both orders come from registers alone, so each pick in a
+round stays one AND-OR.
+
+With these rules a waiting completion sees at most 10 grants of its bank to
+other lanes before it is granted, with any arrivals and any pattern of
+credits. ``make check-alloc-bound`` proves this for every lane and bank pair
+on an abstraction of the RTL in which a queue count becomes a waiting flag
+and credits are free in every cycle, and a bound of 9 fails for lane 1 and
+bank 0. The counterexamples to smaller bounds have lanes whose requests
+come and go from cycle to cycle, and the testbench's cases below, with
+steady requests, see at most two grants. The testbench checks the order for
+every subset of two to four lanes alone (``fairness``) and for every pair
+and triple of lanes on one bank beside lanes that send to every bank
+(``fairness_cross``). ``grant_order`` offers sets of lanes to a bank after it
+was idle, which must be written in turn from the lane after the last one.
+``starve_cross`` puts two lanes on one bank alone and a third on that bank
+and two or three others, and offers the third lane's completion to the
+crowded bank in eight consecutive cycles, for every bank. It must be written
+within the idle latency plus 10 cycles. In the sign-off bench of the clean
+run at commit ``f9b8733`` the worst share spread was 0 for lanes alone and 1
+beside lanes on every bank, no lane waited more than one grant of each other
+lane, and the crowded bank wrote the third lane's completion within 15
+cycles of its acceptance. The crossbar has one output mux and register
 per bank, placed beside its slice.
 
 Bank slice
@@ -476,8 +503,8 @@ retries, so they keep at least 29 slots in 32. A record also waits a cycle
 whenever a doorbell writes its consumer word. Rings that share index words
 lose nothing else, because producer words are forwarded whole (Bank slice):
 with the flows on rings 0 to 31, two rings to a word in every bank, the
-worst of three draws sustains 3.627 completions per cycle (``paired_rate``
-in the sign-off bench of the clean run at commit ``4299eee``; 3.655 on
+worst of three draws sustains 3.629 completions per cycle (``paired_rate``
+in the sign-off bench of the clean run at commit ``f9b8733``; 3.654 on
 average over 20 seeds). Under a doorbell every cycle
 levels reach the lanes late, but none is lost, because a pending bit stays set
 until its recompute has issued.
