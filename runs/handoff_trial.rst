@@ -374,3 +374,27 @@ The block's worst setup at its pins is 84.6 ps in the chip's view at the
 slow corner (``rw3_ready``, 93.2 ps before) and its thinnest hold +20.3 ps
 in the netlist at ``rr_in_data`` (+15.5 ps before). The partitions' lines
 are those of ``a43e6ed``, whose views did not change.
+
+After the owed grants
+---------------------
+
+The clean run at commit ``f9b8733`` (run record Owed grants), with a new
+top and the partitions of ``a43e6ed``, wrote the hand-off again, and
+``tests/handoff/run_trial.sh`` ran on it from a bare folder and ended with
+exit 0 in 3m15s::
+
+    supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
+    chip floorplan: die 520.0 by 400.0 um, block at (80.028, 70.2), 53 ports
+    top cell cqd_top: 317.520 by 228.960 um from (0.000, 0.000), abstract 317.520 by 228.960 um
+    pins: 1689 in the abstract with 1769 rectangles, 0 without a pin shape, 0 without a label
+    gds check: PASS
+    func   fast       47     252.3 rw3_ready          27.6 rr_in_addr        257.8 rw3_ready          18.0 rr_in_addr     +193.3 rst_n            +11.2 rr_out_write
+    func   slow       47      78.2 rw3_ready          70.1 rr_in_addr         92.9 rw3_ready          52.8 rr_in_addr     +327.0 rst_n            +22.7 rw3_ready
+    cqd_bank_func_slow: 40 ports, worst setup 45.0 ps (rw_ready), worst hold 79.3 ps (rec_valid)
+    cqd_lane_func_fast: 38 ports, worst setup 123.5 ps (alloc_enq_bank), worst hold 31.2 ps (scan_out)
+    port timing: no negative slack
+
+The block's worst setup at its pins is 78.2 ps in the chip's view at the
+slow corner (``rw3_ready``, 84.6 ps before) and its thinnest hold +18.0 ps
+in the netlist at ``rr_in_addr`` (+20.3 ps at ``rr_in_data`` before). The
+partitions' lines are those of ``a43e6ed``.

@@ -645,3 +645,43 @@ figures with it.
      - 0
      - 0 (sign-off)
      - 1,218
+   * - `Owed grants <owed_grants.rst>`_
+     - b1a435f
+     - ``cqd_top``
+     - global routes; the router's estimate with coupling
+     - +11.9
+     - 0
+     - +6.1
+     - 2 gcell edges over adjusted capacity, free tracks left
+     - not routed
+     - not read
+   * - 
+     - b1a435f
+     - ``cqd_lane``
+     - GDS of ``a43e6ed`` kept; SIGNOFF PASS, clean run at f9b8733
+     - +74.0 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,384
+   * - 
+     - b1a435f
+     - ``cqd_bank``
+     - GDS of ``a43e6ed`` kept; SIGNOFF PASS, clean run at f9b8733
+     - +44.4 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 12,423
+   * - 
+     - b1a435f
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (port buffers, tool row), clean run at f9b8733
+     - +80.1 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,434
