@@ -6,8 +6,10 @@ Release 1.2
 
 Release 1.2 changes the RTL for the first time since release 1.0. The
 allocator grants in round-robin order: rounds of request, grant and accept
-with pointers on both sides, each moved by every pair made, so that every
-grant of a bank follows its last one (commits ``c5ac2cc`` and ``dfc87c5``).
+with pointers on both sides (commits ``c5ac2cc`` and ``dfc87c5``), and a
+lane that a bank passes over because another bank took it is owed a grant
+there, so a waiting completion sees at most 10 grants of its bank to other
+lanes (commit ``b1a435f``).
 The bank slices forward whole producer words, so rings that share an index
 word no longer hold each other back (commit ``c332b1f``). The scan pins of
 the ``reg_clk`` chains are timed against ``reg_clk`` in every mode (commit
@@ -16,7 +18,7 @@ east of its macros and repairs on extracted wires in its ECO stage
 (commits ``f800c7a``, ``044168a`` and ``a43e6ed``), and the interface and
 the plan state the points that a verifier of the block needed. Its
 candidate is the commit that adds the run records of the clean run at
-commit ``4299eee``. It is not released: the top keeps the item of release
+commit ``f9b8733``. It is not released: the top keeps the item of release
 1.1 that the sign-off command cannot judge for this floorplan, so no
 release run was made.
 
@@ -24,7 +26,7 @@ release run was made.
    :header-rows: 1
 
    * - Level
-     - Clean run, commit 4299eee
+     - Clean run, commit f9b8733
    * - ``cqd_lane``
      - SIGNOFF PASS, 28 checks passed
    * - ``cqd_bank``
@@ -38,10 +40,9 @@ release run was made.
        all pass
 
 The clean run was one ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--record``
-at ``4299eee`` (run record Grants beside traffic to several banks). Its lane
-and bank partitions are those built at ``a43e6ed``, whose inputs have not
-changed, and its top was laid out from the synthesis of the allocator of
-``dfc87c5``. The run record of ``a43e6ed`` (Round-robin grants, whole-word
+at ``f9b8733`` (run record Owed grants). Its lane and bank partitions are
+those built at ``a43e6ed``, whose inputs have not changed, and its top was
+laid out from the synthesis of the allocator of ``b1a435f``. The run record of ``a43e6ed`` (Round-robin grants, whole-word
 forwarding and shift hold) covers the layouts of the partitions.
 
 What changed:
@@ -53,12 +54,20 @@ What changed:
   every bank beside lanes on every bank (``fairness_cross``, spread 1, 115
   before ``dfc87c5``) and offers 192 sets of lanes to idle banks
   (``grant_order``); no lane waits more than one grant of each other lane.
+  A lane that also holds completions for other banks keeps its turn: a
+  bank that passes it over because another bank took it owes it a grant,
+  owed pairs go first at the bank and at the lane, oldest first, and a
+  waiting completion sees at most 10 grants of its bank to other lanes
+  (proved for every lane and bank pair, ``make check-alloc-bound``).
+  ``starve_cross`` offers such a lane's completion to a crowded bank in
+  every phase of the pointers' loop: 15 cycles at worst (1,136 before
+  ``b1a435f``).
 * Rate: with rings 0 to 31, two rings to an index word in every bank, the
-  worst of ``paired_rate``'s three draws sustains 3.627 completions per
+  worst of ``paired_rate``'s three draws sustains 3.629 completions per
   cycle in the sign-off bench (3.27 to 3.30 before, under the 3.5 target);
-  the workload gives 3.731, and 3.663 with a doorbell every cycle. These
-  move with the random draw: over 20 seeds the three average 3.655, 3.752
-  and 3.721.
+  the workload gives 3.748, and 3.709 with a doorbell every cycle. These
+  move with the random draw: over 20 seeds the three average 3.654, 3.748
+  and 3.713.
 * Shift hold: the scan pins of the ``reg_clk`` chains (lane 13, bank 47,
   top 13, 27, 41, 55, 103 and 107) and ``scan_en`` are timed against the
   chains' own clock, and the layout repairs them. On the lane of release
@@ -69,11 +78,11 @@ What changed:
   its ECO stage, which would also split slow clock nets (none in the clean
   run). The bank partition is 106.97 um wide at the specification's 52%
   (24,031 um2, limit 24,050 um2), and the die 317.520 by 228.960 um
-  (72,699 um2, 1.387:1). Placed cells rose to 213,711 over the block
-  (208,392 in release 1.1; bank 78,115 against 72,848, top 9,420 against
-  8,836), with 37,922 hold cells, and power to 232.8 mW (231.1 mW).
+  (72,699 um2, 1.387:1). Placed cells rose to 215,424 over the block
+  (208,392 in release 1.1; bank 78,115 against 72,848, top 11,133 against
+  8,836), with 38,022 hold cells, and power to 233.2 mW (231.1 mW).
   Sign-off setup and hold: lane +74.0 / +11.7 ps, bank +44.4 / +11.3 ps,
-  top +97.4 / +12.5 ps.
+  top +80.1 / +12.4 ps.
 * Documents: the interface and the plan give the figures and rules that a
   verifier needed (thirteen points, among them the occupancy share of 29
   cycles in 32, the answers around a ring reset, the input pause of a lane
@@ -91,7 +100,10 @@ Open items of release 1.2:
      - 1,339 block pins meet a partition with no top buffer
      - as in release 1.1 (fault of the tool, pending; tried again with
        signoff 1.6d alone on the layouts of ``a43e6ed`` and in the clean
-       run at ``4299eee``, unchanged)
+       runs at ``4299eee`` and ``f9b8733``, unchanged)
+   * - Wait of a completion in cycles
+     - at most 10 grants of its bank to other lanes, no bound in cycles
+     - a bank without credits grants no one while its host holds ready low
    * - The bank's layout
      - slice 0's queue fields fenced east of its macros
      - slice 0 has only a thin strip above its macros, and the bank's
