@@ -26,7 +26,12 @@ pointer alone. Banks that owe a lane come first in the lane's order, again
 the oldest first. The ages sit in a 4x4 matrix of flops for each bank and
 each lane (128 flops), and both orders come from registers, so each pick in
 a round is still one AND-OR. Lanes that wait for one bank alone are never
-owed, so they are still granted in turn.
+owed, so they are still granted in turn. Kept: one grant per lane and per
+bank a cycle and a maximal matching (both proved with the bound below), an
+enqueue pulse that requests in its own cycle (idle latency 13 cycles in the
+bench), the credit counts, which the change does not touch, and the peak of
+four completions a cycle, which follows from the maximal matching when each
+lane sends to a bank of its own.
 
 Simpler rules failed the proof below, in scratch runs of the same model
 before it was in the tree. Owed lanes in pointer order failed a bound of 8
