@@ -464,10 +464,10 @@ Where two requests meet
        the lane whose turn it is takes another bank in that cycle, the bank
        grants the next waiting lane and owes the lane it passed a grant.
        Owed lanes are granted first, the oldest debt first, and such a grant
-       leaves the turn where it was. A lane that several banks owe accepts
-       the oldest debt first. A waiting completion sees at most 10 grants of
-       its bank to other lanes before it is granted, whatever the other
-       lanes and the banks' credits do.
+       leaves the turn where it was. A lane accepts a bank that owes it
+       before any other, the oldest debt first. A waiting completion sees at
+       most 10 grants of its bank to other lanes before it is granted,
+       whatever the other lanes and the banks' credits do.
 
 Resets
 ------
