@@ -4,8 +4,12 @@
 // grant and accept run with round-robin pointers on both sides. A lane that a
 // bank passes over because another bank took it is owed a grant there. Owed
 // pairs go first on both sides, oldest first, and an owed grant leaves the
-// bank's pointer alone, so no lane loses its turn. An enqueue pulse already
-// requests in the cycle it arrives.
+// bank's pointer alone, so no lane loses its turn. A lane that turns down a
+// bank's grant owes that bank an acceptance. A lane's debts of both kinds
+// share one age order and go first in its accept order, oldest first, so a
+// bank that keeps granting a lane is accepted after at most three of the
+// lane's older debts. An enqueue pulse already requests in the cycle it
+// arrives.
 module cqd_alloc
   import cqd_pkg::*;
 (
@@ -32,6 +36,7 @@ module cqd_alloc
   logic [BANKS-1:0][LANE_W-1:0]             bank_pointer;
   logic [LANES-1:0][BANK_W-1:0]             lane_pointer;
   logic [BANKS-1:0][LANES-1:0]              owed;
+  logic [LANES-1:0][BANKS-1:0]              turned_down;
   logic [BANKS-1:0][LANES-1:0][LANES-1:0]   bank_newer;
   logic [LANES-1:0][BANKS-1:0][BANKS-1:0]   lane_newer;
 
@@ -43,12 +48,22 @@ module cqd_alloc
   logic [LANES-1:0][BANKS-1:0]              match;
   logic [BANKS-1:0]                         bank_taken;
   logic [BANKS-1:0][LANES-1:0]              passed;
+  logic [LANES-1:0][BANKS-1:0]              lane_debt;
+  logic [LANES-1:0][BANKS-1:0]              declined;
+  logic [LANES-1:0][BANKS-1:0]              new_lane_debt;
 
   // priority
-  // Entry [x][y][z] is set when z comes before y in x's order. Owed pairs come
-  // first, the oldest debt ahead, and the rest follow x's pointer. All of it
-  // comes from registers, so the rounds below see each pick as one AND-OR.
+  // Entry [x][y][z] is set when z comes before y in x's order. Debts come
+  // first, the oldest ahead, and the rest follow x's pointer. A bank's debts
+  // are the lanes it owes a grant; a lane's are the banks that owe it a grant
+  // and the banks it owes an acceptance. All of it comes from registers, so
+  // the rounds below see each pick as one AND-OR.
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_debt[lane][bank] = owed[bank][lane] || turned_down[lane][bank];
+      end
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int other = 0; other < LANES; other++) begin
@@ -61,8 +76,9 @@ module cqd_alloc
     for (int lane = 0; lane < LANES; lane++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int other = 0; other < BANKS; other++) begin
-          bank_ahead[lane][bank][other] = owed[other][lane] && (!owed[bank][lane] || lane_newer[lane][bank][other])
-                                          || !owed[other][lane] && !owed[bank][lane]
+          bank_ahead[lane][bank][other] = lane_debt[lane][other]
+                                          && (!lane_debt[lane][bank] || lane_newer[lane][bank][other])
+                                          || !lane_debt[lane][other] && !lane_debt[lane][bank]
                                              && BANK_W'(other - lane_pointer[lane]) < BANK_W'(bank - lane_pointer[lane]);
         end
       end
@@ -95,6 +111,7 @@ module cqd_alloc
     lane_open = '1;
     bank_open = '1;
     match = '0;
+    declined = '0;
     for (int round = 0; round < 3; round++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -112,6 +129,13 @@ module cqd_alloc
             blocked = blocked || (bank_ahead[lane][bank][other] && granted[other][lane]);
           end
           accepted[lane][bank] = granted[bank][lane] && !blocked;
+        end
+      end
+      // A lane that gets any grant accepts one, so a grant not accepted is
+      // one the lane turned down for another bank.
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          declined[lane][bank] = declined[lane][bank] || granted[bank][lane] && !accepted[lane][bank];
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
@@ -153,31 +177,41 @@ module cqd_alloc
         passed[bank][other] = passed[bank][other] && request[other][bank] && !owed[bank][other];
       end
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        new_lane_debt[lane][bank] = (passed[bank][lane] || declined[lane][bank]) && !lane_debt[lane][bank];
+      end
+    end
   end
 
   // pointers and debts
   // A lane's pointer moves past the bank it accepted. A bank's pointer moves
-  // past the lane it paired with unless it owed that lane, in which case the
-  // debt is cleared. A new debt is newer than every debt already held on the
-  // same bank or lane, and debts made together keep pointer order.
+  // past the lane it paired with unless it owed that lane. A pair clears the
+  // debts of both kinds between its lane and bank. A new debt is newer than
+  // every debt already held on the same bank or lane, and debts made together
+  // keep pointer order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_pointer <= '0;
       lane_pointer <= '0;
       owed <= '0;
+      turned_down <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           if (match[lane][bank]) begin
             lane_pointer[lane] <= BANK_W'(bank + 1);
-            if (owed[bank][lane]) begin
-              owed[bank][lane] <= 1'b0;
-            end else begin
+            owed[bank][lane] <= 1'b0;
+            turned_down[lane][bank] <= 1'b0;
+            if (!owed[bank][lane]) begin
               bank_pointer[bank] <= LANE_W'(lane + 1);
             end
           end
           if (passed[bank][lane]) begin
             owed[bank][lane] <= 1'b1;
+          end
+          if (declined[lane][bank]) begin
+            turned_down[lane][bank] <= 1'b1;
           end
         end
       end
@@ -199,11 +233,11 @@ module cqd_alloc
     for (int lane = 0; lane < LANES; lane++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int other = 0; other < BANKS; other++) begin
-          if (passed[bank][lane]) begin
-            lane_newer[lane][bank][other] <= owed[other][lane]
-                                             || passed[other][lane]
+          if (new_lane_debt[lane][bank]) begin
+            lane_newer[lane][bank][other] <= lane_debt[lane][other]
+                                             || new_lane_debt[lane][other]
                                                 && BANK_W'(other - lane_pointer[lane]) < BANK_W'(bank - lane_pointer[lane]);
-          end else if (passed[other][lane]) begin
+          end else if (new_lane_debt[lane][other]) begin
             lane_newer[lane][bank][other] <= 1'b0;
           end
         end
