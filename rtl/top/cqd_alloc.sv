@@ -132,16 +132,14 @@ module cqd_alloc
         end
       end
       // A lane that gets any grant accepts one, so a grant not accepted is
-      // one the lane turned down for another bank.
+      // one the lane turned down for another bank, and a lane closes on its
+      // grants alone. That keeps the accept step off the lanes' path into
+      // the next round.
       for (int lane = 0; lane < LANES; lane++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           declined[lane][bank] = declined[lane][bank] || granted[bank][lane] && !accepted[lane][bank];
-        end
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
           match[lane][bank] = match[lane][bank] || accepted[lane][bank];
-          lane_open[lane] = lane_open[lane] && !accepted[lane][bank];
+          lane_open[lane] = lane_open[lane] && !granted[bank][lane];
           bank_open[bank] = bank_open[bank] && !accepted[lane][bank];
         end
       end
