@@ -19,7 +19,7 @@ all: layout
 # them. make ci runs them all and fails at the end if one failed.
 CI_STEPS := $(addprefix ci-function-,$(LEVELS)) ci-bank-flow ci-equivalence \
   $(addprefix ci-early-,$(LEVELS)) ci-floorplan check-floorplan-fault check-facing-ports-fault \
-  check-reset-unknown check-reset-unknown-fault ci-mutants
+  check-reset-unknown check-reset-unknown-fault check-alloc-turned check-alloc-turned-fault ci-mutants
 CI_DIR := build/ci
 
 .PHONY: ci ci-steps ci-groups ci-mutants $(CI_STEPS)
@@ -270,20 +270,30 @@ check-facing-ports: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.odb)
 check-facing-ports-fault:
 	$(call check_fault,$(FACING_CHECK) $(FACING_FAULT_CASE),$(FACING_FAULT_LINE))
 
-# The allocator's wait bound, proved for every lane and bank pair on an
-# abstraction of its RTL. A pair takes up to half an hour of one core, so
-# this stays out of the sign-off and CI.
+# The allocator's wait bounds, proved for every lane and bank pair on an
+# abstraction of its RTL. The bound on a bank's grants to other lanes takes
+# up to half an hour of one core a pair, so it stays out of the sign-off and
+# CI. The bound on the grants a lane turns down takes under a minute a pair,
+# so CI proves it.
 ALLOC_BOUND := 10
+ALLOC_TURNED := 3
 ALLOC_BOUND_CHECK = python3 scripts/alloc_bound.py --out $(BUILD_DIR)/alloc_bound
 ALLOC_BOUND_FAULT_LINE := FAIL alloc_bound lane1_bank0: at most 3 grants to other lanes, FAIL \(counterexample at step [0-9]+\)
+ALLOC_TURNED_FAULT_LINE := FAIL alloc_bound lane1_bank0: at most 2 grants turned down, FAIL \(counterexample at step [0-9]+\)
 
-.PHONY: check-alloc-bound check-alloc-bound-fault
+.PHONY: check-alloc-bound check-alloc-bound-fault check-alloc-turned check-alloc-turned-fault
 
 check-alloc-bound:
 	$(ALLOC_BOUND_CHECK)/proof --bound $(ALLOC_BOUND) --jobs $(JOBS)
 
 check-alloc-bound-fault:
 	$(call check_fault,$(ALLOC_BOUND_CHECK)/fault --bound 3 --pairs 1:0,$(ALLOC_BOUND_FAULT_LINE))
+
+check-alloc-turned:
+	$(ALLOC_BOUND_CHECK)/turned --count turned --bound $(ALLOC_TURNED) --jobs $(JOBS)
+
+check-alloc-turned-fault:
+	$(call check_fault,$(ALLOC_BOUND_CHECK)/turned_fault --count turned --bound 2 --pairs 1:0,$(ALLOC_TURNED_FAULT_LINE))
 
 model:
 	$(MAKE) -C model model

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Proof of the allocator's wait bound, one lane and bank pair a job."""
+"""Proof of the allocator's wait bounds, one lane and bank pair a job.
+
+While a completion of the watched lane waits for the watched bank, one of
+three counts is bounded: the bank's grants to other lanes (--count grants),
+the grants of the bank that the lane turns down for another bank (--count
+turned), or the cycles in which the bank has a credit and the completion is
+not granted (--count cycles)."""
 
 import argparse
 import concurrent.futures
@@ -52,21 +58,33 @@ PROPERTIES = """
         assert (!(request[lane][bank] && !(|match[lane]) && !bank_taken[bank]));
   end
 
-  // grants of the bank to other lanes while the watched lane waits
-  logic [7:0] others;
+  // the count while the watched lane waits for the watched bank
+  logic [7:0] counted;
   always_ff @(posedge clk) begin
     if (!rst_n || match[WATCH_LANE][WATCH_BANK])
-      others <= '0;
+      counted <= '0;
     else if ((queue_waiting[WATCH_LANE][WATCH_BANK] || arrival[WATCH_LANE][WATCH_BANK])
-             && bank_taken[WATCH_BANK] && others != 8'hff)
-      others <= others + 1'b1;
+             && COUNTED && counted != 8'hff)
+      counted <= counted + 1'b1;
   end
-  always_comb if (rst_n) assert (others <= BOUND);
+  always_comb if (rst_n) assert (counted <= BOUND);
 endmodule
 """
 
 
-def abstract(rtl, lane, bank, bound):
+COUNTED = {
+    "grants": "bank_taken[WATCH_BANK]",
+    "cycles": "credit_left[WATCH_BANK]",
+    "turned": "declined[WATCH_LANE][WATCH_BANK]",
+}
+WHAT = {
+    "grants": "grants to other lanes",
+    "cycles": "cycles with a credit",
+    "turned": "grants turned down",
+}
+
+
+def abstract(rtl, lane, bank, bound, count):
     text = rtl.read_text()
     ports = "  output logic [LANES-1:0]                     grant_valid,"
     counts = text.find("  // queue counts")
@@ -76,16 +94,16 @@ def abstract(rtl, lane, bank, bound):
                                "  input  logic [BANKS-1:0]                     free_credit,\n" + ports)
     text = text[:text.find("  // queue counts")] + ABSTRACT_COUNTS
     header = f"`define WATCH_LANE {lane}\n`define WATCH_BANK {bank}\n`define BOUND {bound}\n"
-    body = PROPERTIES.replace("WATCH_LANE", "`WATCH_LANE").replace("WATCH_BANK", "`WATCH_BANK")
+    body = PROPERTIES.replace("COUNTED", COUNTED[count]).replace("WATCH_LANE", "`WATCH_LANE").replace("WATCH_BANK", "`WATCH_BANK")
     return header + text + body.replace("BOUND", "`BOUND")
 
 
-def run_pair(out, rtl, lane, bank, bound, timeout):
+def run_pair(out, rtl, lane, bank, bound, count, timeout):
     name = f"lane{lane}_bank{bank}"
     work = out / name
     (work / "src").mkdir(parents=True, exist_ok=True)
     (work / "src" / "cqd_pkg.sv").write_text((ROOT / "rtl" / "cqd_pkg.sv").read_text())
-    (work / "src" / "alloc.sv").write_text(abstract(rtl, lane, bank, bound))
+    (work / "src" / "alloc.sv").write_text(abstract(rtl, lane, bank, bound, count))
     (work / "job.sby").write_text(
         "[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n"
         "read_slang cqd_pkg.sv alloc.sv --top cqd_alloc\nprep -top cqd_alloc\n\n"
@@ -106,6 +124,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl" / "top" / "cqd_alloc.sv")
     parser.add_argument("--bound", type=int, required=True)
+    parser.add_argument("--count", choices=sorted(COUNTED), default="grants")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=5400)
@@ -118,12 +137,13 @@ def main():
         pairs = [tuple(int(x) for x in item.split(":")) for item in args.pairs.split(",")]
     args.out.mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(lambda pair: run_pair(args.out, args.rtl, *pair, args.bound, args.timeout),
+        results = list(pool.map(lambda pair: run_pair(args.out, args.rtl, *pair, args.bound, args.count,
+                                                     args.timeout),
                                 pairs))
     failed = 0
     for name, status, detail in results:
-        print(f"{'PASS' if status == 'PASS' else 'FAIL'} alloc_bound {name}: at most {args.bound} grants "
-              f"to other lanes, {status}{detail}")
+        print(f"{'PASS' if status == 'PASS' else 'FAIL'} alloc_bound {name}: at most {args.bound} "
+              f"{WHAT[args.count]}, {status}{detail}")
         failed += status != "PASS"
     print(f"{'PASS' if failed == 0 else 'FAIL'} alloc_bound: {len(results) - failed} of {len(results)} pairs proved")
     return 1 if failed else 0
