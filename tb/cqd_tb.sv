@@ -24,12 +24,21 @@ module cqd_tb;
   localparam int STARVE_OFFSETS = 8;
   localparam int STARVE_TIMEOUT = 2000;
 
+  // Below about 30 cycles of held writes the backlog was too short for the allocator fault
+  // that starve_idle targets to show in most cases, so it holds them for 40.
+  localparam int STARVE_IDLE_BACKLOG = 40;
+  localparam int STARVE_IDLE_STEADY = 6;
+  localparam int STARVE_IDLE_OFFSETS = 6;
+  localparam int STARVE_IDLE_TIMEOUT = 200;
+
   // A completion that waits for a bank sees at most ALLOC_WAIT_GRANTS grants of that bank
   // to other lanes (the interface, Where two requests meet), so with the host ready it is
   // written within IDLE_LATENCY plus that many cycles. IDLE_LATENCY is the pipeline's count
   // with empty queues (the specification, Latency), not the limit of 16.
   localparam int IDLE_LATENCY = 13;
   localparam int ALLOC_WAIT_GRANTS = 10;
+  // a waiting completion whose bank has a credit is granted within this many cycles
+  localparam int ALLOC_WAIT_CYCLES = 10;
 
   // run options
   string test_name = "workload";
@@ -3463,6 +3472,144 @@ module cqd_tb;
         fail($sformatf("%0d completions dropped in the starved lane test", board.settled_drops - drops));
     endtask
 
+    // The wide lane sends to two or three banks in every cycle, and each of those banks also
+    // serves a lane of its own that offers to it alone. Their hosts hold the writes at first,
+    // so that the wide lane keeps completions for all of its banks. A fixed number of cycles
+    // after the hosts are ready again (the offset), the wide lane offers one completion to the
+    // fourth bank, which no other lane sends to and which can grant it in every cycle. The
+    // allocator can fall into a loop of two or three cycles here, so every set of roles is
+    // tried at consecutive offsets. The lane of its own of bank b follows from a rotation (two
+    // other banks) or a reflection (three) that takes the idle bank to the wide lane, so the
+    // roles turn with the idle bank.
+    //
+    // The queues are emptied only when the roles change and after a time-out. The next offset
+    // holds the hosts again, which finds the queues still full and so keeps the backlog. Each
+    // bank has one ring, and no doorbells are sent, but even if every offset timed out a ring
+    // would gather fewer than 16,000 records, below its first threshold.
+    task automatic test_starve_idle();
+      logic [23:0] flows[LANES][BANKS];
+      int worst_latency;
+      int cases;
+      int late;
+      int lost;
+      longint drops;
+
+      watchdog_cycles = cycle + 2 * BANKS * STARVE_IDLE_OFFSETS *
+                        (STARVE_IDLE_BACKLOG + STARVE_IDLE_STEADY + STARVE_IDLE_OFFSETS + STARVE_IDLE_TIMEOUT + 200) + 40000;
+      drops = board.settled_drops;
+
+      // ring b in bank b, one entry of every lane on each
+      clear_plan();
+      for (int bank = 0; bank < BANKS; bank++)
+        plan_ring(bank, ring_config(ring_base(bank), 15, 1'b1, 31, 31, 31));
+      for (int lane = 0; lane < LANES; lane++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          flows[lane][bank] = fresh_flow(lane);
+          plan_entry(lane, int'(toeplitz(plan_keys[lane], flows[lane][bank])), bank, bank);
+        end
+      apply_plan(1'b1);
+      open_lanes();
+
+      board.lane_log = 1'b1;
+      worst_latency = 0;
+      cases = 0;
+      late = 0;
+      lost = 0;
+      for (int idle = 0; idle < BANKS; idle++)
+        for (int count = 2; count <= 3; count++) begin
+          int wide;
+          int own[BANKS];
+          bit [BANKS-1:0] banks;
+          string roles;
+
+          // lane roles and the wide lane's banks
+          wide = (3 * idle + count) % LANES;
+          banks = ~(BANKS'(1) << idle);
+          if (count == 2)
+            banks[(idle + 3 - idle % 2) % BANKS] = 1'b0;
+          roles = "";
+          for (int lane = 0; lane < LANES; lane++)
+            traffic[lane].pool.delete();
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if (count == 2)
+              own[bank] = (bank + wide - idle + LANES) % LANES;
+            else
+              own[bank] = (wide + idle - bank + LANES) % LANES;
+            if (banks[bank]) begin
+              traffic[own[bank]].pool.push_back(flows[own[bank]][bank]);
+              traffic[wide].pool.push_back(flows[wide][bank]);
+              roles = {roles, $sformatf(", lane %0d on bank %0d", own[bank], bank)};
+            end
+          end
+
+          for (int offset = STARVE_IDLE_STEADY; offset < STARVE_IDLE_STEADY + STARVE_IDLE_OFFSETS; offset++) begin
+            completion item;
+            longint start;
+            int latency;
+            string name;
+
+            // backlog on the wide lane, then every host ready
+            name = $sformatf("idle bank %0d, lane %0d on %0d banks%s, offset %0d",
+                             idle, wide, count, roles, offset);
+            start_traffic(100, 100, 0);
+            foreach (sink[bank])
+              sink[bank].hold = banks[bank];
+            repeat (STARVE_IDLE_BACKLOG) @(negedge clk);
+            foreach (sink[bank])
+              sink[bank].hold = 1'b0;
+            repeat (offset) @(negedge clk);
+
+            // the one completion to the idle bank
+            board.clear_log(idle);
+            script(wide, flows[wide][idle], 1);
+            item = null;
+            cases++;
+            start = cycle;
+            while (cycle - start < STARVE_IDLE_TIMEOUT && (item == null || board.outstanding.exists(item.number))) begin
+              @(negedge clk);
+              if (item == null)
+                item = find_outstanding(wide, flows[wide][idle]);
+            end
+            if (item == null || board.outstanding.exists(item.number)) begin
+              if (item == null)
+                fail($sformatf("starve_idle %s: the completion was not accepted within %0d cycles",
+                               name, STARVE_IDLE_TIMEOUT));
+              else
+                fail($sformatf("starve_idle %s: the completion was not written within %0d cycles",
+                               name, STARVE_IDLE_TIMEOUT));
+              late++;
+              lost++;
+              empty_queues();
+              continue;
+            end
+
+            // latency on the idle bank, which writes nothing else
+            if (board.written_lanes[idle].size() != 1 || board.written_lanes[idle][0] != wide) begin
+              fail($sformatf("starve_idle %s: bank %0d wrote %0d records, expected the one of lane %0d",
+                             name, idle, board.written_lanes[idle].size(), wide));
+              continue;
+            end
+            latency = int'(board.written_cycles[idle][0] - item.accepted);
+            $display("starve_idle %s: %0d cycles", name, latency);
+            if (latency > worst_latency)
+              worst_latency = latency;
+            if (latency > IDLE_LATENCY + ALLOC_WAIT_CYCLES) begin
+              late++;
+              fail($sformatf("starve_idle %s: written after %0d cycles, bound %0d", name, latency,
+                             IDLE_LATENCY + ALLOC_WAIT_CYCLES));
+            end
+          end
+          empty_queues();
+        end
+      board.lane_log = 1'b0;
+      drain();
+      $display("FIGURE starve_idle_worst_latency %0d", worst_latency);
+      $display("starve_idle: %0d cases, %0d later than %0d cycles (%0d of them not written within %0d)",
+               cases, late, IDLE_LATENCY + ALLOC_WAIT_CYCLES, lost, STARVE_IDLE_TIMEOUT);
+      if (board.settled_drops != drops)
+        fail($sformatf("%0d completions dropped in the idle bank test", board.settled_drops - drops));
+    endtask
+
     // rate with paired index words ----------------------------------------------------------
 
     // Rings 0 to 31 are indices 0 to 7 of every bank, so each bank's traffic falls on four
@@ -3547,6 +3694,7 @@ module cqd_tb;
         "grant_order": test_grant_order();
         "alloc_stress": test_alloc_stress();
         "starve_cross": test_starve_cross();
+        "starve_idle": test_starve_idle();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
