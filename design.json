@@ -76,7 +76,7 @@
       "+test=full",
       "+test=backpressure",
       "+test=registers,paired_rate +reg_period_ns=1",
-      "+test=reset_core,grant_order,alloc_stress +reg_period_ns=1",
+      "+test=reset_core,grant_order,alloc_stress,starve_idle +reg_period_ns=1",
       "+test=reset_ring",
       "+test=reset_both +seed=7",
       "+test=mbist",
