@@ -37,8 +37,9 @@ module cqd_tb;
   // with empty queues (the specification, Latency), not the limit of 16.
   localparam int IDLE_LATENCY = 13;
   localparam int ALLOC_WAIT_GRANTS = 10;
-  // a waiting completion whose bank has a credit is granted within this many cycles
-  localparam int ALLOC_WAIT_CYCLES = 10;
+  // Its lane also turns down at most ALLOC_TURNED_GRANTS grants of that bank, so where no
+  // other lane sends to the bank it is written within IDLE_LATENCY plus that many cycles.
+  localparam int ALLOC_TURNED_GRANTS = 3;
 
   // run options
   string test_name = "workload";
@@ -3593,10 +3594,10 @@ module cqd_tb;
             $display("starve_idle %s: %0d cycles", name, latency);
             if (latency > worst_latency)
               worst_latency = latency;
-            if (latency > IDLE_LATENCY + ALLOC_WAIT_CYCLES) begin
+            if (latency > IDLE_LATENCY + ALLOC_TURNED_GRANTS) begin
               late++;
               fail($sformatf("starve_idle %s: written after %0d cycles, bound %0d", name, latency,
-                             IDLE_LATENCY + ALLOC_WAIT_CYCLES));
+                             IDLE_LATENCY + ALLOC_TURNED_GRANTS));
             end
           end
           empty_queues();
@@ -3605,7 +3606,7 @@ module cqd_tb;
       drain();
       $display("FIGURE starve_idle_worst_latency %0d", worst_latency);
       $display("starve_idle: %0d cases, %0d later than %0d cycles (%0d of them not written within %0d)",
-               cases, late, IDLE_LATENCY + ALLOC_WAIT_CYCLES, lost, STARVE_IDLE_TIMEOUT);
+               cases, late, IDLE_LATENCY + ALLOC_TURNED_GRANTS, lost, STARVE_IDLE_TIMEOUT);
       if (board.settled_drops != drops)
         fail($sformatf("%0d completions dropped in the idle bank test", board.settled_drops - drops));
     endtask
