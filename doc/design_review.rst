@@ -308,6 +308,22 @@ models of ``make model``.
      - ``starve_cross`` (every bank, two and three other banks, eight
        offsets; 17 of 64 cases late on the RTL before); ``make
        check-alloc-bound`` (every lane and bank pair)
+   * - P15
+     - Found against the interface specification: a lane of row P14
+       accepted a bank that owed it a grant before any other. With lane 3
+       holding completions for banks 1, 2 and 3, each of which also served a
+       lane of its own, lane 3 was owed a grant in every cycle and never took
+       bank 0, which granted it in every cycle. Its completion to bank 0 was
+       not written while the other lanes sent.
+     - high
+     - A lane that turns down a bank's grant owes it an acceptance. Both
+       kinds of debt go first in the lane's order, oldest first (Allocator
+       and crossbar). A lane turns down at most 3 grants of a bank while a
+       completion waits for it, and at most 52 cycles with a credit pass
+       before the grant.
+     - ``starve_idle`` (every bank as the idle one, two and three other
+       banks, every phase; 36 of 48 cases late on the RTL before); ``make
+       check-alloc-turned`` (every lane and bank pair, in CI)
    * - F1
      - The plan's pin table put the bank partition's ``rr_in_*`` and scan
        ports on its south edge, 2.16 um from the die edge. The margin there

@@ -464,10 +464,15 @@ Where two requests meet
        the lane whose turn it is takes another bank in that cycle, the bank
        grants the next waiting lane and owes the lane it passed a grant.
        Owed lanes are granted first, the oldest debt first, and such a grant
-       leaves the turn where it was. A lane accepts a bank that owes it
-       before any other, the oldest debt first. A waiting completion sees at
-       most 10 grants of its bank to other lanes before it is granted,
-       whatever the other lanes and the banks' credits do.
+       leaves the turn where it was. A lane that several banks grant in one
+       cycle takes one and owes each of the others an acceptance. It takes
+       the banks it owes an acceptance and the banks that owe it a grant
+       before any other, the oldest of these debts first, and the rest in
+       turn. Whatever the other lanes and the banks' credits do, a waiting
+       completion sees at most 10 grants of its bank to other lanes and its
+       lane turns down at most 3 grants of its bank. So at most 52 cycles in
+       which its bank has a credit pass before it is granted, and at most 3
+       when no other lane sends to that bank.
 
 Resets
 ------

@@ -369,33 +369,61 @@ every cycle for as long as the traffic lasts. So a bank owes a grant to
 every requesting lane it passes over in this way (one debt flop for each
 bank and lane). Owed lanes come first in the bank's order, the
 oldest debt first, and a pair with an owed lane clears the debt and leaves
-the pointer where it is. Banks that owe a lane come first in that lane's
-order, again the oldest first, so a lane never turns down an old debt for a
-newer grant. The age of the debts is kept in a 4x4 matrix of flops for each
-bank and each lane. Both orders come from registers alone, so each pick in a
-round stays one AND-OR.
+the pointer where it is. A lane has debts too. A bank that owes it a grant
+is one, and so is a bank whose grant it turned down for another bank in
+the same round (a second flop for each lane and bank). The lane takes its
+debts first, the oldest first, and then follows its pointer, and a pair
+clears both kinds of debt between its lane and bank. A debt that a lane
+turns down again stays as old as it was. The lane turns a bank down only
+for a bank that is ahead of it, and that pair clears any debt to the bank
+it took, so once the bank is a debt at most two older ones are left, and a
+lane turns one bank down at most three times before it accepts it. Without
+the second kind, a lane on several banks that each serve a lane of their
+own can be owed a grant in every cycle, and it then never takes a bank
+that owes it nothing, although that bank grants it in every cycle. The age
+of the debts is kept in a 4x4 matrix of flops for each bank and each lane.
+Both orders come from registers alone, so each pick in a round stays one
+AND-OR. A lane that gets any grant in a round accepts exactly one, so it
+closes for the next round on its grants alone, which keeps the accept step
+off its path into the next round.
 
 With these rules a waiting completion sees at most 10 grants of its bank to
-other lanes before it is granted, with any arrivals and any pattern of
-credits. ``make check-alloc-bound`` proves this for every lane and bank pair
-on an abstraction of the RTL in which a queue count becomes a waiting flag
-and credits are free in every cycle, and a bound of 9 fails for lane 1 and
-bank 0. The counterexamples to smaller bounds have lanes whose requests
-come and go from cycle to cycle, and the testbench's cases below, with
-steady requests, see at most two grants. The testbench checks the order for
-every subset of two to four lanes alone (``fairness``) and for every pair
+other lanes before it is granted, and its lane turns down at most 3 grants
+of that bank, with any arrivals and any pattern of credits. In a cycle in
+which the bank has a credit and grants neither the waiting lane nor any
+other, its first grant went to a lane that turned it down. Each lane turns
+a bank down at most 3 times while it waits for it, and every wait of
+another lane that ends meanwhile ends in one of the 10 grants, so at most
+10 + 3 + 3 x (10 + 3) = 52 cycles with a credit pass before the grant, and
+at most 3 when no other lane sends to that bank. ``make check-alloc-turned``
+(in CI) proves the bound of 3 for every lane and bank pair on an
+abstraction of the RTL in which a queue count becomes a waiting flag and
+credits are free in every cycle, and a bound of 2 fails for lane 1 and
+bank 0. ``make check-alloc-bound`` proved the bound of 10 on the same
+abstraction for the allocator before the acceptance debts (where 9 failed),
+but on this allocator it has given no result, so that bound, and the 52
+cycles derived from it, rest on simulation: the allocator alone saw at most
+8 grants to other lanes and 8 cycles with a credit in 22 million cycles of
+random traffic. The testbench checks
+the order for every subset of two to four lanes alone (``fairness``) and
+for every pair
 and triple of lanes on one bank beside lanes that send to every bank
 (``fairness_cross``). ``grant_order`` offers sets of lanes to a bank after it
 was idle, which must be written in turn from the lane after the last one.
 ``starve_cross`` puts two lanes on one bank alone and a third on that bank
 and two or three others, and offers the third lane's completion to the
 crowded bank in eight consecutive cycles, for every bank. It must be written
-within the idle latency plus 10 cycles. In the sign-off bench of the clean
-run at commit ``f9b8733`` the worst share spread was 0 for lanes alone and 1
-beside lanes on every bank, no lane waited more than one grant of each other
-lane, and the crowded bank wrote the third lane's completion within 15
-cycles of its acceptance. The crossbar has one output mux and register
-per bank, placed beside its slice.
+within the idle latency plus 10 cycles. ``starve_idle`` gives a lane a
+backlog for two or three banks that each serve a lane of their own, and
+offers its completion to a bank that no other lane uses, in consecutive
+cycles that meet every phase of the pointers' loop, for every bank. It must
+be written within the idle latency plus 3 cycles. In the sign-off bench of
+the clean run at commit ``a7512ea`` the worst share spread was 0 for lanes
+alone and 1 beside lanes on every bank, no lane waited more than one grant
+of each other lane, the crowded bank wrote the third lane's completion
+within 16 cycles of its acceptance, and the idle bank wrote the
+lane's completion within 15 cycles. The crossbar has one output mux
+and register per bank, placed beside its slice.
 
 Bank slice
 ~~~~~~~~~~
