@@ -685,3 +685,66 @@ figures with it.
      - 0
      - 0 (sign-off)
      - 1,434
+   * - `Accept debts <accept_debts.rst>`_
+     - cee7043
+     - ``cqd_top``
+     - GDS; the router's estimate with coupling (not kept)
+     - -42.6
+     - -3,434.5
+     - +7.7
+     - not read
+     - not read
+     - 1,471
+   * - 
+     - cee7043
+     - ``cqd_top``
+     - GDS, repair priced at 20 and 30% of area for 1% of the period
+       (not kept)
+     - -12.0 and -34.5
+     - -263.5 and -2,040.9
+     - +8.2 and +8.3
+     - not read
+     - not read
+     - not read
+   * - 
+     - f472927
+     - ``cqd_top``
+     - global routes; the router's estimate with coupling
+     - +6.1
+     - 0
+     - +5.5
+     - 3 gcell edges over adjusted capacity, free tracks left
+     - not routed
+     - not read
+   * - 
+     - f472927
+     - ``cqd_lane``
+     - GDS laid out again from the inputs of ``a43e6ed``; SIGNOFF PASS,
+       clean run at a7512ea
+     - +74.0 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,384
+   * - 
+     - f472927
+     - ``cqd_bank``
+     - GDS laid out again from the inputs of ``a43e6ed``; SIGNOFF PASS,
+       clean run at a7512ea
+     - +44.4 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 12,423
+   * - 
+     - f472927
+     - ``cqd_top``
+     - GDS; SIGNOFF OPEN (port buffers, tool row), clean run at a7512ea
+     - +78.8 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,447
