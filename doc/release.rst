@@ -6,10 +6,12 @@ Release 1.2
 
 Release 1.2 changes the RTL for the first time since release 1.0. The
 allocator grants in round-robin order: rounds of request, grant and accept
-with pointers on both sides (commits ``c5ac2cc`` and ``dfc87c5``), and a
+with pointers on both sides (commits ``c5ac2cc`` and ``dfc87c5``), a
 lane that a bank passes over because another bank took it is owed a grant
-there, so a waiting completion sees at most 10 grants of its bank to other
-lanes (commit ``b1a435f``).
+there (commit ``b1a435f``), and a lane that turns a bank's grant down owes
+it an acceptance (commits ``cee7043`` and ``f472927``). A waiting
+completion sees at most 10 grants of its bank to other lanes, and its lane
+turns down at most 3 grants of its bank.
 The bank slices forward whole producer words, so rings that share an index
 word no longer hold each other back (commit ``c332b1f``). The scan pins of
 the ``reg_clk`` chains are timed against ``reg_clk`` in every mode (commit
@@ -18,7 +20,7 @@ east of its macros and repairs on extracted wires in its ECO stage
 (commits ``f800c7a``, ``044168a`` and ``a43e6ed``), and the interface and
 the plan state the points that a verifier of the block needed. Its
 candidate is the commit that adds the run records of the clean run at
-commit ``f9b8733``. It is not released: the top keeps the item of release
+commit ``a7512ea``. It is not released: the top keeps the item of release
 1.1 that the sign-off command cannot judge for this floorplan, so no
 release run was made.
 
@@ -26,7 +28,7 @@ release run was made.
    :header-rows: 1
 
    * - Level
-     - Clean run, commit f9b8733
+     - Clean run, commit a7512ea
    * - ``cqd_lane``
      - SIGNOFF PASS, 28 checks passed
    * - ``cqd_bank``
@@ -40,10 +42,12 @@ release run was made.
        all pass
 
 The clean run was one ``make -j3 signoff JOBS=12 SIGNOFF_FLAGS=--record``
-at ``f9b8733`` (run record Owed grants). Its lane and bank partitions are
-those built at ``a43e6ed``, whose inputs have not changed, and its top was
-laid out from the synthesis of the allocator of ``b1a435f``. The run record of ``a43e6ed`` (Round-robin grants, whole-word
-forwarding and shift hold) covers the layouts of the partitions.
+at ``a7512ea`` (run record Accept debts). Its lane and bank partitions were
+laid out again from the inputs of ``a43e6ed``, which have not changed, and
+gave that run's figures, and its top was laid out from the synthesis of
+the allocator of ``f472927``. The run record of ``a43e6ed`` (Round-robin
+grants, whole-word forwarding and shift hold) covers the layouts of the
+partitions.
 
 What changed:
 
@@ -56,18 +60,24 @@ What changed:
   (``grant_order``); no lane waits more than one grant of each other lane.
   A lane that also holds completions for other banks keeps its turn: a
   bank that passes it over because another bank took it owes it a grant,
-  owed pairs go first at the bank and at the lane, oldest first, and a
-  waiting completion sees at most 10 grants of its bank to other lanes
-  (proved for every lane and bank pair, ``make check-alloc-bound``).
-  ``starve_cross`` offers such a lane's completion to a crowded bank in
-  every phase of the pointers' loop: 15 cycles at worst (1,136 before
-  ``b1a435f``).
+  a lane that turns a bank's grant down owes it an acceptance, and debts
+  go first at the bank and at the lane, oldest first. A waiting completion
+  sees at most 10 grants of its bank to other lanes (proved for the
+  allocator of ``b1a435f``, not yet for the mended one) and its lane turns
+  down at most 3 of its bank's grants (proved for every lane and bank
+  pair, ``make check-alloc-turned``), so at most 52 cycles with a credit
+  pass before its grant. ``starve_cross`` offers such a lane's completion
+  to a crowded bank in every phase of the pointers' loop: 16 cycles at
+  worst (1,136 before ``b1a435f``). ``starve_idle`` offers it to a bank
+  that no other lane uses: 15 cycles at worst (not written within 200
+  cycles in 29 of 48 cases before ``cee7043``).
 * Rate: with rings 0 to 31, two rings to an index word in every bank, the
-  worst of ``paired_rate``'s three draws sustains 3.629 completions per
+  worst of ``paired_rate``'s three draws sustains 3.673 completions per
   cycle in the sign-off bench (3.27 to 3.30 before, under the 3.5 target);
-  the workload gives 3.748, and 3.709 with a doorbell every cycle. These
-  move with the random draw: over 20 seeds the three average 3.654, 3.748
-  and 3.713.
+  the workload gives 3.732, and 3.674 with a doorbell every cycle. These
+  move with the random draw and the order of grants: over 20 seeds the
+  three average 3.651, 3.739 and 3.719 (3.646, 3.742 and 3.714 with the
+  allocator of ``b1a435f`` on the same bench).
 * Shift hold: the scan pins of the ``reg_clk`` chains (lane 13, bank 47,
   top 13, 27, 41, 55, 103 and 107) and ``scan_en`` are timed against the
   chains' own clock, and the layout repairs them. On the lane of release
@@ -78,11 +88,11 @@ What changed:
   its ECO stage, which would also split slow clock nets (none in the clean
   run). The bank partition is 106.97 um wide at the specification's 52%
   (24,031 um2, limit 24,050 um2), and the die 317.520 by 228.960 um
-  (72,699 um2, 1.387:1). Placed cells rose to 215,424 over the block
-  (208,392 in release 1.1; bank 78,115 against 72,848, top 11,133 against
-  8,836), with 38,022 hold cells, and power to 233.2 mW (231.1 mW).
+  (72,699 um2, 1.387:1). Placed cells rose to 215,771 over the block
+  (208,392 in release 1.1; bank 78,115 against 72,848, top 11,480 against
+  8,836), with 38,029 hold cells, and power to 233.2 mW (231.1 mW).
   Sign-off setup and hold: lane +74.0 / +11.7 ps, bank +44.4 / +11.3 ps,
-  top +80.1 / +12.4 ps.
+  top +78.8 / +12.7 ps.
 * Documents: the interface and the plan give the figures and rules that a
   verifier needed (thirteen points, among them the occupancy share of 29
   cycles in 32, the answers around a ring reset, the input pause of a lane
@@ -100,10 +110,16 @@ Open items of release 1.2:
      - 1,339 block pins meet a partition with no top buffer
      - as in release 1.1 (fault of the tool, pending; tried again with
        signoff 1.6d alone on the layouts of ``a43e6ed`` and in the clean
-       runs at ``4299eee`` and ``f9b8733``, unchanged)
+       runs at ``4299eee``, ``f9b8733`` and ``a7512ea``, unchanged)
    * - Wait of a completion in cycles
-     - at most 10 grants of its bank to other lanes, no bound in cycles
+     - at most 52 cycles in which its bank has a credit, no bound in all
+       cycles
      - a bank without credits grants no one while its host holds ready low
+   * - The bound of 10 grants to other lanes
+     - not proved on the mended allocator (no result in the time tried);
+       at most 8 seen in simulation
+     - the proof of the acceptance debts is far slower than that of
+       ``b1a435f``; the 52 cycles rest on it
    * - The bank's layout
      - slice 0's queue fields fenced east of its macros
      - slice 0 has only a thin strip above its macros, and the bank's
