@@ -398,3 +398,26 @@ The block's worst setup at its pins is 78.2 ps in the chip's view at the
 slow corner (``rw3_ready``, 84.6 ps before) and its thinnest hold +18.0 ps
 in the netlist at ``rr_in_addr`` (+20.3 ps at ``rr_in_data`` before). The
 partitions' lines are those of ``a43e6ed``.
+
+After the acceptance debts
+--------------------------
+
+The clean run at commit ``a7512ea`` (run record Accept debts), with a new
+top and the partitions laid out again from the inputs of ``a43e6ed``, wrote
+the hand-off again, and ``tests/handoff/run_trial.sh`` ran on it from a bare
+folder and ended with exit 0 in 5m54s, beside the clean run's own checks::
+
+    supply pins: 2 nets, 82 M9 pins of the block, 82 with a via from a Pad strap of their net
+    top cell cqd_top: 317.520 by 228.960 um from (0.000, 0.000), abstract 317.520 by 228.960 um
+    pins: 1689 in the abstract with 1769 rectangles, 0 without a pin shape, 0 without a label
+    gds check: PASS
+    func   fast       47     254.5 rw3_ready          28.5 rr_in_data        260.1 rw3_ready          18.5 rr_in_data     +194.0 rst_n            +12.1 rr_out_write
+    func   slow       47      76.8 rw3_ready          71.3 rr_in_data         91.7 rw3_ready          53.8 rr_in_data     +326.4 rst_n            +22.8 rr_out_write
+    cqd_bank_func_slow: 40 ports, worst setup 45.0 ps (rw_ready), worst hold 79.3 ps (rec_valid)
+    cqd_lane_func_fast: 38 ports, worst setup 123.5 ps (alloc_enq_bank), worst hold 31.2 ps (scan_out)
+    port timing: no negative slack
+
+The block's worst setup at its pins is 76.8 ps in the chip's view at the
+slow corner (``rw3_ready``, 78.2 ps before) and its thinnest hold +18.5 ps
+in the netlist at ``rr_in_data`` (+18.0 ps at ``rr_in_addr`` before). The
+partitions' lines are those of ``a43e6ed``.
